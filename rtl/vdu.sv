@@ -43,6 +43,18 @@ module vdu #(
     .rst_n_out(main_rst_n)
   );
 
+  // The register handshake levels of the main domain follow the register
+  // port's reset, so a main-domain reset never loses a served request.
+  logic handshake_rst_n;
+
+  vdu_reset_sync u_handshake_reset (
+    .clk      (clk),
+    .rst_n_in (cfg_rst_n),
+    .test_mode(test_mode),
+    .block_n  (),
+    .rst_n_out(handshake_rst_n)
+  );
+
   vdu_reset_sync u_cfg_reset (
     .clk      (cfg_clk),
     .rst_n_in (cfg_rst_n),
@@ -92,6 +104,7 @@ module vdu #(
   ) u_regs (
     .clk         (clk),
     .rst_n       (main_rst_n),
+    .handshake_rst_n(handshake_rst_n),
     .scan_en     (scan_en),
     .req_level   (req_level),
     .hold_addr   (hold_addr),

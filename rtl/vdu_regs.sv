@@ -4,6 +4,7 @@ module vdu_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        handshake_rst_n,
   input  logic        scan_en,
 
   // REQUEST CROSSING
@@ -43,17 +44,20 @@ module vdu_regs #(
   logic        early_gclk;
 
   // HANDSHAKE
+  // The levels are reset by the register port's reset only. A main-domain
+  // reset stops new service but keeps ack_level, so a request served just
+  // before it is acknowledged once and never served a second time.
   vdu_sync u_req_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d    (req_level),
     .q    (req_sync)
   );
 
-  assign serve = req_sync & ~ack_level;
+  assign serve = req_sync & ~ack_level & rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       ack_level <= 1'b0;
     end else if (serve) begin
       ack_level <= 1'b1;
