@@ -1,6 +1,12 @@
 // Velocity disambiguation unit top level.
+
+// Lane count, 4 by default; the two-lane build defines VDU_LANES as 2.
+`ifndef VDU_LANES
+`define VDU_LANES 4
+`endif
+
 module vdu #(
-  parameter int LANES = 4
+  parameter int LANES = `VDU_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
