@@ -1,0 +1,116 @@
+=================
+VDU design review
+=================
+
+The plan was reviewed before design work by working concrete cases through it,
+and a second review of the fixed plan found three more cases. Every fault that
+was shown with a failing case is listed below with its fix and the test or run
+that covers it. Testbench runs are given by name, tests/fft is the FFT unit
+testbench, and runs/ holds the flow records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A detection left the queue when its slot started. The next header then
+       met an empty queue but still waited for that slot to end, and its
+       latency came to 94 to 98 cycles against 93.
+     - serious
+     - A detection holds its slot until the last read of its last pass. The
+       bound applies to a header that meets an empty queue, and the latency
+       budget has a row for the wait.
+     - latency, at four and at two lanes
+   * - DR-2
+     - Hold into the SRAM address and data pins is about 0.9 ns at the slow
+       corner, not the 0.34 ns of the fast corner. A macro clock 0.3 to 0.5 ns
+       early left about 480 inputs failing hold by up to 0.36 ns.
+     - serious
+     - The macro clock lead is derived from hold at both corners and from the
+       read path (0.8 ns at the slow corner), with one delay cell budgeted per
+       address and data input.
+     - routed timing records in runs/, hold into the macros at both corners
+   * - DR-3
+     - After a main reset alone in mid-detection, the remaining channel beats
+       were taken as a header and channels, and every later detection was out
+       of step.
+     - serious
+     - ``det_first`` marks the header. Beats outside a detection are dropped,
+       an early header drops the open detection, and both are counted.
+     - framing, reset_main
+   * - DR-4
+     - A main reset just after a read was served let ``cfg_ack`` rise during
+       the reset with cleared read data, and a port reset could tear the
+       address or write data while the main domain sampled it.
+     - serious
+     - Only the handshake levels and their synchronizers are reset. The
+       address, data, ``cfg_we`` and read data registers have no reset and
+       load only while their level is idle.
+     - regs, reset_main, reset_cfg, reset_both
+   * - DR-5
+     - The lanes' region overlapped the macro field, and the header queue
+       (about 0.37 mm² of cells) had no room, which pushed the lanes to about
+       75% utilization.
+     - serious
+     - The header queue fills the strips north, south and west of the field.
+       The lanes run from the field's east side to the east edge.
+     - placement record in runs/, utilization by region
+   * - DR-6
+     - Clock leaves built to the fanout limit of eight left no free slot, so
+       the first ECO flop gave a fanout of nine.
+     - serious
+     - Leaves near the merged read-stream register and the register file take
+       at most six sinks, and that area is placed at a lower density.
+     - placement record in runs/, free leaf slots in that region
+   * - DR-7
+     - The pruned first FFT stage used a 12-stage delay line, which put the
+       twiddled samples at positions 12 to 23 instead of 16 to 27. A single
+       channel no longer gave a flat spectrum.
+     - minor
+     - A 12-word buffer written at positions 0 to 11 and read at positions 16
+       to 27.
+     - tests/fft, gaps
+   * - DR-8
+     - The outline arithmetic gave 63% utilization, and 65% at 105,000 cells,
+       instead of 62%.
+     - minor
+     - The outline is sized at RTL freeze from the synthesized netlist with
+       scan, at 62% and 1.8:1 on the die.
+     - trial synthesis record in runs/, outline derivation in *VDU
+       specification*
+   * - DR-9
+     - If four lanes did not fit and three did, the unit would fall back to
+       two lanes and 64 cycles a detection where three lanes allow 43.
+     - minor
+     - None. Four lanes are expected to fit, and three would need folds
+       assigned across detections and a new review.
+     - trial synthesis record in runs/, cell count at four lanes
+   * - R2-1
+     - With only the release synchronized, ``det_ready`` and ``res_valid``
+       fell asynchronously with the reset, so a beat could be taken or a
+       result given by the other side in the same cycle as the internal
+       reset cleared it.
+     - serious
+     - Assertion is synchronized too. The port outputs fall on a clock edge
+       one cycle before the internal reset.
+     - reset_main, reset_cfg, reset_both
+   * - R2-2
+     - A CONFIG write while detections were queued changed N_d for them, so
+       they were unfolded with the wrong fold size.
+     - serious
+     - The N_d code is stored with each header and used for that detection
+       only.
+     - regs
+   * - R2-3
+     - Each FFT stage restarted its control on a frame mark. After a short
+       idle gap the previous frame's samples still in a delay line were
+       combined and twiddled with the restarted count.
+     - serious
+     - Free-running delay lines with a valid and position tag on every sample,
+       and the twiddle index taken from each sample's own position tag.
+     - tests/fft, gaps

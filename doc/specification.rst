@@ -1,0 +1,550 @@
+=================
+VDU specification
+=================
+
+The velocity disambiguation unit (VDU) sits behind the CFAR block of our 77 GHz
+corner radar. The radar transmits on four antennas in time-division MIMO, so
+the Doppler bin of every detection is folded, and the twelve-channel virtual
+array carries a phase that grows with velocity from one transmit slot to the
+next. For each detection we test the four fold hypotheses, compensate that
+phase, take a zero-padded angle FFT and keep the fold whose spectrum has the
+strongest peak. The unit reports the range bin, the unfolded Doppler, the
+angle bin, the peak power and the margin to the runner-up fold, one result
+per detection.
+
+The unit is one flat block in IHP SG13G2 with twelve single-port SRAMs. It
+runs at 150 MHz and processes one detection every 32 cycles with four lanes.
+Ports, stream formats and registers are specified in *VDU interface*. The
+Python reference model is bit-exact with the RTL and is the authority on every
+arithmetic detail below.
+
+
+Signal processing
+=================
+
+Folds and phase
+---------------
+
+Virtual channel ``c = 3t + r`` belongs to transmitter ``t`` (0 to 3) and
+receiver ``r`` (0 to 2). The Doppler FFT size is ``N_d = 32 << nd_code``
+(32, 64, 128 or 256), where ``nd_code`` is the CONFIG field in force when the
+header of the detection is accepted. It is stored with the header and used for
+that detection only.
+
+For Doppler bin ``k`` and fold ``m`` (0 to 3) we compute::
+
+    k'    = k mod N_d
+    u_raw = k' + m * N_d                      0 .. 4*N_d - 1
+    u     = u_raw          if u_raw < 2*N_d
+            u_raw - 4*N_d  otherwise          range [-2*N_d, 2*N_d)
+    step  = u_raw << (3 - nd_code)            0 .. 1023
+    p_c   = (t * step) mod 1024               phase of channel c
+
+``step`` is the phase one transmit slot adds, in units of 2π/1024. Because
+``N_d`` is a power of two from 32 to 256, ``u_raw * 256 / N_d`` is an exact
+integer and the phase needs no rounding. ``u`` fits a 10-bit signed word since
+``2 * N_d`` is at most 512.
+
+Sine table and complex multiply
+-------------------------------
+
+The table holds 257 entries of a quarter wave in Q2.14::
+
+    T[j] = floor(16384 * sin(2*pi*j/1024) + 0.5)      j = 0 .. 256
+
+For a phase ``p`` (0 to 1023) with ``q = p >> 8`` and ``i = p & 255``:
+
+===  ============  ============
+q    C             S
+===  ============  ============
+0    T[256 - i]    T[i]
+1    -T[i]         T[256 - i]
+2    -T[256 - i]   -T[i]
+3    T[i]          -T[256 - i]
+===  ============  ============
+
+Every rotation in the unit multiplies by exp(-jθ) with the same rounding::
+
+    mul(re, im, p):  re' = (re*C + im*S + 8192) >> 14
+                     im' = (im*C - re*S + 8192) >> 14
+
+``>>`` is an arithmetic shift, so the rounding is half up. With ``p = 0``
+(C = 16384, S = 0) the word passes exactly. The largest table magnitude
+sqrt(C² + S²) is 16384 × (1 + 4.2e-5), which the bounds below include.
+
+Rotator and FFT
+---------------
+
+The lane of fold ``m`` rotates channel ``c`` by its phase, ``x[c] = mul(I, Q, p_c)``,
+and pads with ``x[12..31] = 0``. The FFT is radix 2, decimation in frequency,
+five stages in place over 32 words. Stage ``s`` has half size
+``D = 16 >> (s - 1)``, and for every block base and ``n = 0 .. D-1``::
+
+    a = y[base + n]
+    b = y[base + n + D]
+    y[base + n]     = a + b
+    y[base + n + D] = mul(a - b, n * 512 / D)
+
+Stage 4 uses twiddle indices 0 and 256 (``W4^1 = -j``, which maps
+``(re, im)`` to ``(im, -re)`` exactly) and stage 5 uses index 0 only, so only
+the first three stages round. The output is ``y[p] = X[bitrev5(p)]``.
+
+Stage 1 is pruned. Its inputs ``b`` are all zero, so its upper outputs are
+the inputs and its lower outputs are ``mul(x[n], 32n)``.
+
+Word widths
+-----------
+
+No word saturates, and none needs to. The input I and Q are 16-bit two's
+complement, so the largest input magnitude is 32768 × sqrt(2) = 46341. A
+rotation keeps the magnitude up to the table gain and half an LSB per
+component. Each FFT output of stage ``s`` is a sum over the inputs of one
+residue class modulo ``32 >> s``, and only inputs 0 to 11 are nonzero, so it
+sums at most 1, 2, 3, 6 and 12 nonzero inputs after stages 1 to 5. The model
+propagates these bounds exactly (``width_bounds``):
+
+=============  ==========  ============  =====================
+word           bound       width         magnitude limit
+=============  ==========  ============  =====================
+rotator out    46,344      17 signed     2^16 = 65,536
+stage 1 out    46,344      17 signed     2^16 = 65,536
+stage 2 out    92,688      18 signed     2^17 = 131,072
+stage 3 out    139,033     19 signed     2^18 = 262,144
+stage 4 out    278,066     20 signed     2^19 = 524,288
+stage 5 out    556,127     21 signed     2^20 = 1,048,576
+power P        3.093e11    39 unsigned   2^39 = 5.498e11
+=============  ==========  ============  =====================
+
+Each width is the smallest that holds its bound. The power
+``P[b] = re² + im²`` is bounded by the squared magnitude, not by the squares of
+two full 21-bit components, so 39 bits hold it although each product has 41
+bits before the sum. P is above 2^38 in the worst case, so 39 bits are also
+needed.
+
+Peak, folds and result
+----------------------
+
+Each lane keeps the largest ``P[b]`` over ``b = 0 .. 31``, the smallest ``b``
+on a tie. Note that the bins leave the FFT in bit-reversed order, so the
+tracker must compare ``b`` on a tie rather than keep the first arrival.
+
+The selector takes the fold with the largest peak (the smallest ``m`` on a
+tie) as best, the largest peak of the other three folds as second, and the
+margin ``M = P_best - second``, which is never negative. The result carries
+``u`` and ``b`` of the best fold and the two powers in a shared exponent::
+
+    E  = max(0, bitlength(P_best) - 17)     bitlength(0) = 0
+    PM = P_best >> E
+    MM = M >> E
+
+Since ``P_best < 2^39``, E is at most 22 and fits 5 bits. ``M <= P_best``, so
+MM fits 17 bits like PM. The result beat is laid out in *VDU interface*,
+section Result beat.
+
+
+Units and pipeline
+==================
+
+All units are clocked by ``clk`` except ``vdu_cfg_port``. ``LANES`` is the
+sizing parameter, 4 as planned and 2 as the fallback. Each pass of a
+detection tests ``LANES`` folds, and lane ``l`` tests fold
+``m = pass * LANES + l``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - unit
+     - job
+   * - ``vdu_ingress``
+     - takes beats, frames detections, allocates a queue slot at the header,
+       writes the header queue and the channel write registers
+   * - ``vdu_header_queue``
+     - 256 entries of range (10 bits), k (8) and nd_code (2), one clock gate
+       per entry
+   * - ``vdu_channel_store``
+     - twelve ``vdu_sram_256x32``, one write register per channel pair,
+       per-macro address and control, DOUT capture registers, merged
+       read-stream register
+   * - ``vdu_read_sequencer``
+     - queue pointers, 32-cycle slots, passes at two lanes, egress credits
+   * - ``vdu_lane`` (× LANES)
+     - ``vdu_rotator`` with ``vdu_sine_rom``, ``vdu_fft32``,
+       ``vdu_peak_tracker``
+   * - ``vdu_fold_selector``
+     - best fold, margin, result word
+   * - ``vdu_egress``
+     - result FIFO of four entries
+   * - ``vdu_regs``
+     - register file, served from the synchronized handshake
+   * - ``vdu_cfg_port``
+     - register port front end and handshake levels (``cfg_clk``)
+   * - ``vdu_sync``, ``vdu_reset_sync``, ``vdu_clock_gate``
+     - two-flop synchronizer, reset synchronizer with test bypass, wrapper
+       of ``sg13g2_slgcp_1``
+
+Queue and slots
+---------------
+
+A detection holds its queue slot from its header until the last read (slot
+cycle 11) of its last pass. The slot number is the SRAM address. The sequencer
+runs 32-cycle slots, back to back while work is waiting. In slot cycle ``c``
+(0 to 11) it reads channel ``c`` from SRAM ``c``, and positions 12 to 31 carry
+zeros. A slot starts only when the egress FIFO has room for every result in
+flight, so a stalled ``res_ready`` fills the queue and finally lowers
+``det_ready``.
+
+A write never stalls a read. A channel pair waits in its write register until
+its macro is not being read, which is the next cycle or the one after. The next
+write to the same pair comes at least seven cycles later, so the register is
+always free in time.
+
+The stream to the lanes
+-----------------------
+
+The merged read-stream register feeds one registered lane input register in
+each lane. Every slot is 32 consecutive cycles with ``s_valid`` high and
+``s_pos`` counting 0 to 31. Any number of idle cycles, or none, may separate
+two slots.
+
+=============  =====  ==========================================
+signal         bits   meaning
+=============  =====  ==========================================
+s_valid        1      sample valid
+s_pos          5      position in the slot (channel index below 12)
+s_re, s_im     16     I and Q of the channel, 0 from position 12
+s_k            8      Doppler bin, constant over the slot
+s_nd_code      2      N_d code, constant over the slot
+s_pass         1      pass number, 0 at four lanes
+=============  =====  ==========================================
+
+The range bin, k, nd_code, pass and last-pass flag of each slot travel to the
+fold selector in a four-entry FIFO that is pushed when the slot's first sample
+is at the lane input register and popped by the lanes' peak pulse. At two
+lanes the selector holds the pass-0 peaks and decides at the last pass.
+
+FFT pipeline
+------------
+
+``vdu_fft32`` is a single-path delay feedback pipeline that takes a new
+transform every 32 cycles. Every sample carries a tag of its valid bit and its
+position in the frame, and the delay lines shift on every clock whether the
+sample is valid or not. A stage with half size ``D`` works from the tag of the
+sample at its input:
+
+- A sample whose position has bit ``D`` clear (an upper sample ``a``), or an
+  idle sample, is written into the delay line. The stage sends out the word
+  leaving the delay line.
+- A sample with bit ``D`` set (a lower sample ``b``) meets its partner ``a`` at
+  the delay-line output. The stage sends out ``a + b`` with the tag of ``a``
+  and writes ``mul(a - b, n * 512 / D)`` with the tag of ``b``, where
+  ``n = pos mod D`` comes from the tag of ``b``.
+
+Within a frame the partner is always exactly ``D`` cycles old because frames
+are contiguous. The last lower results of a frame leave the delay line in the
+next ``D`` cycles whatever arrives then, and no counter is restarted by a frame
+mark. Any idle gap between frames is therefore safe.
+
+Stage 1 keeps ``mul(x[n], 32n)`` in a 12-word buffer written at positions 0 to
+11 and read at positions 16 to 27, so it adds no delay. Stages 2 to 5 hold
+8 + 4 + 2 + 1 = 15 words of delay line. Every valid bit and tag register has a
+reset, and the data words need none.
+
+Throughput
+----------
+
+At four lanes a detection takes one slot, 32 cycles. At two lanes it takes two
+passes back to back, 64 cycles. The input needs seven beats per detection, so
+the slots, not the ingress, set the sustained rate.
+
+Latency budget
+--------------
+
+The bound applies to a detection whose header meets an empty queue. It is
+counted in ``clk`` cycles from the edge that accepts the last channel beat to
+the edge that transfers the result, with ``res_ready`` held high. Such a
+detection can still find the previous slot running, because a detection leaves
+the queue at slot cycle 11 of its last pass while its slot runs to cycle 31.
+Every change that adds a register updates this table.
+
+=================================================================  ==========
+step                                                               cycles
+=================================================================  ==========
+write register, SRAM write                                         2
+wait for the running slot to end                                   0 to 11
+sequencer start, address register, SRAM read, capture register     5
+merged read-stream register, lane input register                   2
+rotator, to the first FFT input                                    2
+FFT, 31 more inputs, 15 cycles of delay line, about 10 registers   56
+power, peak compare, fold selection, result register               6
+**total at four lanes** (limit 93)                                 73 to 84
+second pass, two lanes only                                        32
+**total at two lanes** (limit 125)                                 105 to 116
+=================================================================  ==========
+
+The write is never deferred here, since no read is left once the queue is
+empty at the header.
+
+
+Memories
+========
+
+Each virtual channel has one RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 ×
+118.78 µm, 256 words of 32 bits) behind ``vdu_sram_256x32``. The wrapper ties
+the pins that the unit does not use:
+
+================================  ==========  ==================================
+pin                               tie         reason
+================================  ==========  ==================================
+A_BM[31:0]                        all ones    whole words are written
+A_DLY                             1           required by the macro datasheet
+A_BIST_EN                         0           functional port selected
+A_BIST_CLK, A_BIST_ADDR,          0           unused
+A_BIST_DIN, A_BIST_BM,
+A_BIST_MEN, A_BIST_WEN,
+A_BIST_REN
+================================  ==========  ==================================
+
+A_MEN, A_WEN and A_REN are active high. Read data appears after the edge that
+reads and holds until the next read, and the capture register takes it at the
+following edge. The header queue is built from flops because the macros have
+no spare bits.
+
+Macro timing
+------------
+
+The figures below come from the vendor's Liberty models of the macro at the
+slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, -55 °C). They rest
+on that model alone, so every figure derived from them is an estimate. We read them for clock and data transitions of 0.03 to 0.11 ns and, for
+A_DOUT, loads of 5 to 34 fF. Times are in ns, and a negative setup means the
+data may arrive after the edge.
+
+===============  ==============  ============  ==============  ============
+pin              setup slow      hold slow     setup fast      hold fast
+===============  ==============  ============  ==============  ============
+A_ADDR           -0.81 to -0.52  0.63 to 0.92  -0.26 to -0.15  0.26 to 0.36
+A_DIN            -0.80 to -0.66  0.76 to 0.92  -0.24 to -0.19  0.29 to 0.34
+A_MEN            0.25 to 0.52    0.30 to 0.45  0.11 to 0.23    0.13 to 0.20
+A_WEN            0.24 to 0.51    0.30 to 0.45  0.11 to 0.23    0.13 to 0.20
+A_REN            -0.14 to 0.19   0.34 to 0.48  -0.03 to 0.11   0.15 to 0.21
+===============  ==============  ============  ==============  ============
+
+The clock-to-A_DOUT delay is 5.04 to 5.25 ns at the slow corner and 1.86 to
+1.92 ns at the fast corner. The sampling window of the inputs lies after the
+clock edge, and the read takes most of the cycle at the slow corner.
+
+Macro clock offset
+------------------
+
+We clock the macros early. Let ``Δ`` be the lead of A_CLK over the clock pins
+of the registers that drive and capture the macro. With 5% OCV, 0.05 ns of
+hold and 0.2 ns of setup uncertainty, and the library flop's clock-to-Q at a
+light load (0.30 ns slow, 0.13 ns fast), we get these bounds:
+
+- Hold into the macro at the slow corner needs
+  ``Δ >= 0.92 + 0.05 - 0.95 × 0.30 = 0.69 ns``.
+- Hold into the macro at the fast corner needs
+  ``Δ >= 0.36 + 0.05 - 0.95 × 0.13 = 0.29 ns``.
+- The read path at the slow corner leaves
+  ``6.666 - 0.2 - 1.05 × 5.25 - 0.19 + Δ = 0.76 ns + Δ`` for the DOUT wire,
+  after 0.19 ns of capture flop setup.
+- Setup into A_MEN and A_WEN and hold at the capture flop limit ``Δ`` from
+  above only at about 5 ns (slow) and 1.6 ns (fast), far from the choice.
+
+The offset is built from buffer delay, which at the fast corner is about 0.45
+of its slow value in this library. We take ``Δ = 0.8 ns`` at the slow corner,
+about 0.36 ns at the fast one. That clears hold by 0.11 ns (slow) and 0.07 ns
+(fast) and widens the read window to 1.56 ns. A larger lead only lengthens the
+clock path that the macros do not share with their registers, where OCV acts.
+An address or data input that still fails hold after routing gets one delay
+cell, and the channel area budgets one for each of the 480 address and data
+inputs. Each DOUT bit goes straight into a capture flop placed at its pin.
+
+
+Clocks and modes
+================
+
+====================  ==========  ==========  ========================  ==========
+clock                 func        shift       registers                 edge
+====================  ==========  ==========  ========================  ==========
+``clk``               6.666 ns    20 ns       all but the port front    north
+                                              end
+``cfg_clk``           20 ns       20 ns       ``vdu_cfg_port``          north
+====================  ==========  ==========  ========================  ==========
+
+The two clocks are asynchronous, and only ``vdu_sync`` instances cross between
+them. Both have 0.2 ns setup and 0.05 ns hold uncertainty in both modes.
+
+============  =========  ============  ==========================================
+mode          scan_en    test_mode     use
+============  =========  ============  ==========================================
+``func``      0          0             normal operation
+``shift``     1          1             scan shift, reset synchronizers bypassed
+============  =========  ============  ==========================================
+
+Register crossing
+-----------------
+
+The register port crosses with two levels. ``vdu_cfg_port`` raises
+``req_level`` and loads its address, write data and ``cfg_we`` holding
+registers in the same ``cfg_clk`` edge, and only when the port is idle and its
+``ack_sync`` is 0. ``vdu_regs`` sees the level through ``req_sync``, serves the
+access at one ``clk`` edge, loads ``rdata_hold`` and raises ``ack_level``. The
+port side sees it through ``ack_sync``, loads the ``cfg_rdata`` output register
+and raises ``cfg_ack``. The levels fall in the same order. Only the two levels
+and their synchronizers have resets. The holding registers and ``rdata_hold``
+have none and load only while their level is idle, so a reset on one side
+cannot tear a word that the other side is sampling.
+
+
+Resets
+======
+
+Each domain has its own ``vdu_reset_sync``, for ``rst_n`` on ``clk`` and
+``cfg_rst_n`` on ``cfg_clk``, both active low. Assertion and release are both
+synchronized. Two synchronizer flops sample the raw input, and a third flop
+behind them gives ``rst_n_out``, which drives every asynchronous reset pin of
+the domain. ``block_n`` is low while the second stage or ``rst_n_out`` is low.
+It forces the domain's handshake outputs low (``det_ready`` and ``res_valid`` in
+the main domain, ``cfg_ack`` in the port domain). A port therefore closes on a
+clock edge one cycle before the logic behind it is reset, and it opens at the
+edge that releases the internal reset, so the first transfer meets logic that
+is out of reset. No transfer is accepted while that logic is in reset.
+``res_data`` holds its value until ``rst_n_out`` asserts. With ``test_mode`` at
+1 both ``block_n`` and ``rst_n_out`` follow the raw input.
+
+Minimum length
+--------------
+
+A reset must last at least four cycles of its own clock (26.7 ns for
+``rst_n``, 80 ns for ``cfg_rst_n``) with that clock running. Four cycles are
+enough for these reasons:
+
+- The synchronizer samples the low level cleanly at least three times, so
+  ``block_n`` and ``rst_n_out`` each stay low for at least three cycles.
+- The internal reset is asynchronous and clears every control flop at once.
+  Valid bits and tags have resets, so no pipeline needs to be flushed through
+  clock cycles. Data registers without reset hold stale words that no valid
+  bit points to, and the SRAM contents become unreachable when the queue
+  pointers clear.
+- The port reset holds ``req_level`` low for at least three ``cfg_clk``
+  cycles (60 ns). The main domain sees that level within three ``clk`` cycles
+  and lowers ``ack_level``, all before ``ack_sync`` leaves reset, so both
+  sides start idle.
+- The main reset holds ``ack_level`` low for at least three ``clk`` cycles,
+  and after release it stays low while ``req_sync`` resamples the request.
+  That is at least 40 ns, two ``cfg_clk`` cycles, so the port side always
+  sees the acknowledge fall.
+
+One domain alone
+----------------
+
+A reset of the main domain alone loses every detection that is queued or in
+flight and every result in the egress FIFO. The counters clear and CONFIG
+returns to its reset value. After release the ingress is out of step with the
+stream. It drops channel beats until the next header, so a CFAR block that
+keeps sending in mid-detection is picked up again at its next header. The
+register port is not reset, and a register access in progress ends as
+*VDU interface*, section Register access across a reset, lists.
+
+A reset of the port domain alone holds ``cfg_ack`` low and abandons an access
+in progress. The main domain finishes its half of the handshake, and detection
+processing is not disturbed. The next access after the reset is served
+normally.
+
+
+Floorplan
+=========
+
+The outline is set at RTL freeze from the synthesized netlist with scan. The
+standard cells and the macros fill 62% of the core, and the die, core margin
+included, is 1.8:1 with its long edges north and south. With the
+estimate of 105,000 cells, about 1.9 mm² of cell area, the derivation is::
+
+    macros       12 × 416.64 × 118.78 µm        = 0.594 mm²
+    core area    (1.9 + 0.594) / 0.62           = 4.02 mm²
+    die height   H with (1.8H - 2m)(H - 2m)     = 4.02 mm²
+                 H ≈ 1.495 mm + 1.56 m,  width 1.8 H
+
+With a core margin ``m`` of a few micrometres the die is about 2.69 × 1.49 mm.
+The outline recorded at RTL freeze replaces this estimate.
+
+Macro field
+-----------
+
+The macros stand in two columns of three facing pairs on the west side, about
+100 µm in from the west core edge and centred north to south. The macro pins
+are all on one long edge. In each pair the lower macro is mirrored (MX) so that
+its pins face up, and the upper one is unmirrored so that its pins face down.
+
+::
+
+    pair height   118.78 + 70 + 118.78            = 307.56 µm
+    field height  3 × 307.56 + 2 × 10             = 942.68 µm
+    field width   2 × 416.64 + 10                 = 843.28 µm
+
+The 70 µm channel between the macros of a pair is open at both ends and runs
+across both columns, so each channel serves four macros. It holds their
+capture flops, write registers, address registers and hold delay cells in
+rows that start at the pin edges. Pairs stand back to back, and a 10 µm gap
+that holds no cells separates pairs and columns. The channel height is
+confirmed at global route before the lanes are placed. Write data enters at the
+west mouth of each channel, and merged read data leaves at the east mouth.
+
+Regions
+-------
+
+- The detection input registers sit at the west edge, facing the channel
+  mouths.
+- The header queue (about 0.37 mm² of cells) fills the strips north and south
+  of the field and the west strip. At the estimated outline those give
+  0.615 mm², so the queue places at about 60%.
+- The sequencer, the merged read-stream register and the register file sit at
+  the channels' east mouths. That area is kept at a lower placement density so
+  that the ECO's register and gates find room.
+- The lanes are four horizontal bands from the east side of the field to the
+  east edge, stacked north to south. Each runs from its rotator in the west to
+  its peak tracker in the east.
+- The selector and the egress sit at the centre of the east edge, and the
+  register port front end at the centre of the north edge.
+- The south edge carries no pins.
+
+
+Power grid
+==========
+
+Metal1 follows the rows. Metal5 straps run east to west over the core and
+across the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 straps
+run north to south and are the block's supply pins. Signals route on Metal1 to
+Metal5, and TopMetal2 is left to the SoC. The strap widths and pitches are set
+in the power grid script.
+
+The static drop analysis feeds our grid only where the SoC's TopMetal2 straps
+cross our TopMetal1 straps (*VDU integration notes*, section Power). The
+specification limits the static drop to 3% per rail. The drops of the SoC grid
+and ours add, so that limit is shared between the two levels, and our measured
+share is recorded in runs/.
+
+
+Clock plan
+==========
+
+``clk`` enters at the north edge, and the root buffer sits at the die centre.
+Leaves hold at most eight sinks, the library's fanout limit. Near the merged
+read-stream register and the register file the leaves hold at most six, to
+leave free slots for the ECO's flops. The macros' A_CLK pins are taken from the
+tree with the lead of 0.8 ns (slow corner) derived in the Memories section, and
+every other ``clk`` sink is balanced. ``cfg_clk`` has a small local tree at the
+port front end. Every clock gate is a ``sg13g2_slgcp_1`` behind
+``vdu_clock_gate`` with its SCE pin on ``scan_en``.
+
+
+Scan
+====
+
+Scan is full, with sixteen chains. Fifteen run on ``clk`` and are stitched in
+placement order, and one runs on ``cfg_clk``, so no chain changes clock. The
+chains are stitched after synthesis. Until then the RTL has ``scan_in``
+unused and ``scan_out`` tied low. In shift mode both clocks run at 50 MHz,
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate.

@@ -1,0 +1,28 @@
+include = "signoff/vdu.limits.toml"
+name = "vdu-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/vdu.v"
+def = "build/layout/final.def"
+gds = "build/layout/vdu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdu_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after the floorplan"
