@@ -18,6 +18,14 @@ sdc = ["constraints/vdu_func.sdc"]
 name = "shift"
 sdc = ["constraints/vdu_shift.sdc"]
 
+# Scan ports are static in functional mode; their budget there is half the
+# main clock period, as the constraints give them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
