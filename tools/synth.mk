@@ -1,0 +1,54 @@
+SYNTH_NETLIST := build/synth/vdu.v
+FLOW_SDC := constraints/vdu_flow.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_STDCELL_LIB := $(SYNTH_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTH_SRAM_LIB := $(SYNTH_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# The equivalence check refuses paths through symbolic links and inputs in
+# its working folder, so it runs in the real synthesis folder with its
+# inputs in equiv/. The scan outputs are taken off both designs because
+# the chains are stitched after synthesis.
+EQUIV_JOB := $(SYNTH_DIR)/equiv.yaml
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(SYNTH_DIR)/equiv
+	mkdir -p $(SYNTH_DIR)/equiv
+	gatesyn ref --top vdu -G LANES=4 --lib $(SYNTH_STDCELL_LIB) --lib $(SYNTH_SRAM_LIB) --remove-port scan_out \
+	    --findings $(SYNTH_DIR)/equiv/ref.findings -o $(SYNTH_DIR)/equiv/ref.v $(SYNTH_RTL)
+	sed -E -e '1,/\);/s/,[[:space:]]*scan_out([,)])/\1/' \
+	    -e 's/^([[:space:]]*)output[[:space:]]+\[15:0\][[:space:]]+scan_out;/\1wire [15:0] scan_out;/' \
+	    $(SYNTH_NETLIST) > $(SYNTH_DIR)/equiv/vdu.v
+	! grep -q "output.*scan_out" $(SYNTH_DIR)/equiv/vdu.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
+	    "  - ['equiv/vdu.v', 'equiv/ref.v.boxes']" \
+	    "verilog_design1_top: 'vdu'" \
+	    "verilog_design2_top: 'vdu'" \
+	    "liberty_files: ['$(SYNTH_STDCELL_LIB)', '$(SYNTH_SRAM_LIB)']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'cfg_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['stages']" \
+	    "threads: 4" \
+	    "budget_wall_s: 3600" \
+	    "report_json: 'equiv/report.json'" \
+	    "log_file: 'equiv/eqcheck.log'" \
+	    > $(EQUIV_JOB)
+	cd $(realpath $(SYNTH_DIR)) && eqcheck --config equiv.yaml
