@@ -23,6 +23,7 @@ module vdu_cmul #(
   logic signed [SW-1:0] re_s;
   logic                 c_neg_q;
   logic                 s_neg_q;
+  logic                 s_pos_q;
 
   // PRODUCTS
   always_ff @(posedge clk) begin
@@ -32,6 +33,7 @@ module vdu_cmul #(
     re_s    <= in_re * $signed({1'b0, s_mag});
     c_neg_q <= c_neg;
     s_neg_q <= s_neg;
+    s_pos_q <= ~s_neg;
   end
 
   // SIGNS AND ROUNDING
@@ -49,9 +51,9 @@ module vdu_cmul #(
     term_re_c = re_c ^ {SW{c_neg_q}};
     term_im_s = im_s ^ {SW{s_neg_q}};
     term_im_c = im_c ^ {SW{c_neg_q}};
-    term_re_s = re_s ^ {SW{~s_neg_q}};
+    term_re_s = re_s ^ {SW{s_pos_q}};
     round_re  = SW'(8192) + SW'(c_neg_q) + SW'(s_neg_q);
-    round_im  = SW'(8192) + SW'(c_neg_q) + SW'(~s_neg_q);
+    round_im  = SW'(8192) + SW'(c_neg_q) + SW'(s_pos_q);
     sum_re    = term_re_c + term_im_s + round_re;
     sum_im    = term_im_c + term_re_s + round_im;
   end
