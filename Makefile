@@ -1,0 +1,89 @@
+include tools/synth.mk
+include tools/layout.mk
+
+OPENROAD ?= openroad
+SIGNOFF_EARLY_DIR := build/signoff_early
+CHECK_DIR := $(LAYOUT_DIR)/check
+FLOW_SETTINGS := flow/settings.tcl
+SDC_FILES := $(FLOW_SDC) $(wildcard constraints/*.sdc)
+
+.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+
+floorplan: $(LAYOUT_DIR)/grid.odb
+
+place: $(LAYOUT_DIR)/detail_place_timing.rpt
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of its scripts, its inputs and the stamp of the stage before.
+# The stamp file is rewritten only when that hash changes, so a fresh checkout with new file
+# dates reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); cat $(2) /dev/null; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(LAYOUT_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
+	$(call stamp,$(FLOW_SETTINGS) flow/floorplan.tcl tools/layout.mk $(SYNTH_NETLIST),)
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
+	$(call run_layout_stage,floorplan)
+
+# stage, stage before, inputs beyond the scripts
+define layout_stage
+$(LAYOUT_DIR)/$(1).stamp: $(LAYOUT_DIR)/$(2).stamp FORCE
+	$$(call stamp,$(FLOW_SETTINGS) flow/$(1).tcl tools/layout.mk $(3),$(LAYOUT_DIR)/$(2).stamp)
+
+$(LAYOUT_DIR)/$(4): $(LAYOUT_DIR)/$(1).stamp | $(LAYOUT_DIR)/$(2).odb
+	$$(call run_layout_stage,$(1))
+endef
+
+$(eval $(call layout_stage,macros,floorplan,,macros.odb))
+$(eval $(call layout_stage,pins,macros,,pins.odb))
+$(eval $(call layout_stage,scan_swap,pins,,scan_swap.odb))
+$(eval $(call layout_stage,grid,scan_swap,,grid.odb))
+$(eval $(call layout_stage,global_place,grid,$(SDC_FILES),global_place.odb))
+$(eval $(call layout_stage,scan_stitch,global_place,$(SDC_FILES),scan_stitch.odb))
+$(eval $(call layout_stage,detail_place,scan_stitch,$(SDC_FILES),detail_place.odb))
+$(eval $(call layout_stage,report_timing,detail_place,$(SDC_FILES),detail_place_timing.rpt))
+
+# EARLY SIGN-OFF
+# Its stamp and mark stay beside the layout: the sign-off folder takes no other files.
+$(LAYOUT_DIR)/early.stamp: $(LAYOUT_DIR)/detail_place.stamp FORCE
+	$(call stamp,signoff/vdu.toml $(SDC_FILES),$(LAYOUT_DIR)/detail_place.stamp)
+
+$(LAYOUT_DIR)/early.done: $(LAYOUT_DIR)/early.stamp | $(LAYOUT_DIR)/detail_place.odb
+	signoff run signoff/vdu.toml -j $(LAYOUT_THREADS) --early $(LAYOUT_DIR)/detail_place.def --out $(SIGNOFF_EARLY_DIR)
+	touch $@
+
+early: $(LAYOUT_DIR)/early.done
+
+# FLOORPLAN CHECK
+# The check reads the placed DEF in a fresh session and exits non-zero on any miss.
+check_floorplan = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) CHECK_DEF=$(1) \
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(LAYOUT_DIR)/detail_place.odb
+	$(call check_floorplan,$(LAYOUT_DIR)/detail_place.def)
+
+# A copy of the placed DEF with det_valid moved to the middle of the south edge must fail.
+check-floorplan-fails: $(LAYOUT_DIR)/detail_place.odb
+	@mkdir -p $(CHECK_DIR)
+	awk '/^ *- det_valid /{pin = 1} pin && /PLACED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( 1000000 360 )"); pin = 0} {print}' \
+	  $(LAYOUT_DIR)/detail_place.def > $(CHECK_DIR)/pin_south.def
+	@if $(call check_floorplan,$(CHECK_DIR)/pin_south.def) > $(CHECK_DIR)/pin_south.log 2>&1; then \
+	  echo "the floorplan check passed a DEF with a pin on the south edge"; exit 1; fi
+	@grep "^FAIL" $(CHECK_DIR)/pin_south.log
+	@grep -q "^FAIL no pin on the south edge (1 there)" $(CHECK_DIR)/pin_south.log
+	@echo "the floorplan check failed on the pin moved south, as it must"
+
+# PICTURE
+picture: $(LAYOUT_DIR)/detail_place.odb
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
+
+FORCE:

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/settings.tcl
+
+load_stage macros
+lassign [core_box] core_llx core_lly core_urx core_ury
+set die [box_um [[ord::get_db_block] getDieArea]]
+set die_width [lindex $die 2]
+set die_height [lindex $die 3]
+set field [field_geometry]
+set channels [dict get $field channels]
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# EDGES
+# Detection inputs face the west mouths of the channels, results leave at the centre of
+# the east edge, and the register port sits at the centre of the north edge.
+set west_low [lindex $channels 0 1]
+set west_high [lindex $channels end 3]
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_low-$west_high
+
+set east_low [expr {$die_height / 2 - $res_span / 2}]
+set east_high [expr {$die_height / 2 + $res_span / 2}]
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_low-$east_high
+
+set cfg_low [expr {$die_width / 2 - $cfg_span / 2}]
+set cfg_high [expr {$die_width / 2 + $cfg_span / 2}]
+set_io_pin_constraint -pin_names [port_names {cfg_*}] -region top:$cfg_low-$cfg_high
+set other_north [port_names [lsearch -all -inline -not $north_pins cfg_*]]
+set_io_pin_constraint -pin_names $other_north -region top:*
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude bottom:* -corner_avoidance 20
+
+save_stage pins

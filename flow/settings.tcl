@@ -1,0 +1,366 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set layout_dir $::env(LAYOUT_DIR)
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+# FLOORPLAN
+set target_utilization 0.62
+set die_aspect 1.8
+set site CoreSite
+set row_height 3.78
+set core_margin_x 10.08                  ;# 21 Metal2 pitches
+set core_margin_y 11.34                  ;# three rows, so the core starts on the row grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set supply_layer TopMetal1
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# MACRO FIELD
+set field_offset_x 100.0                 ;# from the west core edge
+set field_columns 2
+set field_pairs 3
+set column_gap 30.0
+set channel_height 70.0                  ;# rounded to whole rows
+set pair_gap 10.0
+set macro_halo 4.0
+
+# PINS
+set pin_hor_layer Metal3
+set pin_ver_layer Metal4
+set north_pins {clk rst_n scan_en test_mode scan_in* scan_out* cfg_*}
+set west_pins {det_*}
+set east_pins {res_*}
+set res_span 400.0                       ;# centred on the east edge
+set cfg_span 600.0                       ;# centred on the north edge
+
+# SCAN
+set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set scan_flop sg13g2_sdfrbp_1
+set scan_flop_pattern sg13g2_sdfrbp*     ;# repairs may size the scan flops
+set scan_enable_pin SCE
+set scan_data_pin SCD
+set scan_out_buffer sg13g2_buf_2
+set scan_chains 16
+set scan_clock_chains {clk 15 cfg_clk 1}
+
+# POWER GRID
+set rail_width 0.44
+set strap_m5_width 2.2
+set strap_m5_pitch 75.6
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set sram_strap_width 1.8
+set sram_strap_pitch 24.0
+
+# UNIT REGIONS
+# Patterns match the top scope of a cell's hierarchical name.
+set unit_pattern(ingress) {u_ingress}
+set unit_pattern(queue) {u_header_queue}
+set unit_pattern(store) {u_channel_store}
+set unit_pattern(mouth) {u_read_sequencer u_regs}
+set unit_pattern(lane) {*lane*}
+set unit_pattern(fold) {u_fold_selector u_egress}
+set unit_pattern(port) {u_cfg_port u_cfg_reset}
+set unit_pattern(reset) {u_main_reset}
+set queue_split {g_entry group_data}     ;# registers split by index between the two strips
+set label_fanout 12
+set label_rounds 60
+set mouth_width 160.0                    ;# east of the field, for the sequencer and read stream
+set mouth_density 50                     ;# percent
+set queue_density 0.45
+set lane_count 4
+set fold_box_size {300.0 500.0}
+set port_box_size {300.0 60.0}
+set reset_box_size {40.0 40.0}
+
+# PLACEMENT
+set place_density 0.66
+set setup_margin 0.0
+set repair_max_slew 1.0
+set repair_rounds 2
+
+# CONGESTION ESTIMATE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# COMMON PROCEDURES
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::layout_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::layout_dir/$stage.odb
+  write_def $::layout_dir/$stage.def
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc top_scope {name} {
+  regexp {^([^./]*)} $name scope
+  return $scope
+}
+
+proc instances_of {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set scope [top_scope [plain_name $inst]]
+    foreach pattern $patterns {
+      if {[string match $pattern $scope]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend found [list [plain_name $inst] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+proc box_um {box} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $scale}] [expr {double([$box yMin]) / $scale}] \
+    [expr {double([$box xMax]) / $scale}] [expr {double([$box yMax]) / $scale}]]
+}
+
+# Field outline and channels as placed, found from the macros' boxes and orientations.
+proc field_geometry {} {
+  set macros [sram_instances]
+  set llx 1e9
+  set lly 1e9
+  set urx -1e9
+  set ury -1e9
+  set channels {}
+  foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set llx [expr {min($llx, $x0)}]
+    set lly [expr {min($lly, $y0)}]
+    set urx [expr {max($urx, $x1)}]
+    set ury [expr {max($ury, $y1)}]
+    if {[$inst getOrient] ne "MX"} {
+      continue
+    }
+    foreach upper $macros {
+      lassign [box_um [$upper getBBox]] u0 v0 u1 v1
+      if {[$upper getOrient] eq "R0" && abs($u0 - $x0) < 1.0 && $v0 > $y1 && $v0 - $y1 < 200.0} {
+        lappend channels [list $x0 $y1 $x1 $v0]
+      }
+    }
+  }
+  set rows {}
+  foreach channel [lsort -real -index 1 $channels] {
+    lassign $channel x0 y0 x1 y1
+    if {[llength $rows] && abs([lindex $rows end 1] - $y0) < 1.0} {
+      lset rows end 0 [expr {min([lindex $rows end 0], $x0)}]
+      lset rows end 2 [expr {max([lindex $rows end 2], $x1)}]
+    } else {
+      lappend rows $channel
+    }
+  }
+  return [dict create box [list $llx $lly $urx $ury] channels $rows]
+}
+
+proc core_box {} {
+  return [box_um [[ord::get_db_block] getCoreArea]]
+}
+
+proc subtract_box {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole h0 k0 h1 k1
+  if {$h0 >= $x1 || $h1 <= $x0 || $k0 >= $y1 || $k1 <= $y0} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$k0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $k0]
+  }
+  if {$k1 < $y1} {
+    lappend pieces [list $x0 $k1 $x1 $y1]
+  }
+  set mid0 [expr {max($y0, $k0)}]
+  set mid1 [expr {min($y1, $k1)}]
+  if {$h0 > $x0} {
+    lappend pieces [list $x0 $mid0 $h0 $mid1]
+  }
+  if {$h1 < $x1} {
+    lappend pieces [list $h1 $mid0 $x1 $mid1]
+  }
+  return $pieces
+}
+
+# Repairs put new cells where their loads are, and some take the group of their driver. Before
+# legalization every cell takes the fence that it stands in, or none, so that no cell is
+# pulled back across the die into the fence of its driver. A cell left over a macro or a
+# keep-out joins the nearest fence, since the field is closed all round by fences.
+proc fit_fences_by_location {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      set box [$blockage getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set old [$inst getGroup]
+    if {$old ne "NULL" && [[$old getRegion] getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set new NULL
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set new $group
+        break
+      }
+    }
+    if {$new eq "NULL"} {
+      foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set nearest 1e12
+          foreach fence $fences {
+            lassign $fence f0 g0 f1 g1 group
+            set distance [expr {max($f0 - $x, 0, $x - $f1) + max($g0 - $y, 0, $y - $g1)}]
+            if {$distance < $nearest} {
+              set nearest $distance
+              set new $group
+            }
+          }
+          break
+        }
+      }
+    }
+    if {$new eq $old} {
+      continue
+    }
+    if {$old ne "NULL"} {
+      $old removeInst $inst
+      incr released
+    }
+    if {$new ne "NULL"} {
+      $new addInst $inst
+      incr joined
+    }
+  }
+  puts "Fences by location: $joined cells joined, $released released"
+}
+
+# Synthesis keeps hierarchical names on registers only. Every other cell takes the unit of
+# most of its neighbours over small nets, round by round, until no cell changes.
+proc spread_labels {labels_name} {
+  upvar $labels_name labels
+  set neighbours {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $labels $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set near {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $::label_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst} {
+          lappend near $cell
+        }
+      }
+    }
+    dict set neighbours $inst $near
+  }
+  for {set round 0} {$round < $::label_rounds} {incr round} {
+    set changed 0
+    set known $labels
+    dict for {inst near} $neighbours {
+      set votes {}
+      foreach cell $near {
+        if {[dict exists $known $cell]} {
+          dict incr votes [dict get $known $cell]
+        }
+      }
+      if {[dict size $votes] == 0} {
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set labels $inst $best
+      dict unset neighbours $inst
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "Labelled cells by neighbours in $round rounds, [dict size $neighbours] left without a unit"
+}
+
+proc box_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $area
+}
