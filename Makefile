@@ -7,7 +7,7 @@ CHECK_DIR := $(LAYOUT_DIR)/check
 FLOW_SETTINGS := flow/settings.tcl
 SDC_FILES := $(FLOW_SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE
+.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE ci function docs check-slack equiv-placed
 
 floorplan: $(LAYOUT_DIR)/grid.odb
 
@@ -82,6 +82,36 @@ picture: $(LAYOUT_DIR)/detail_place.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# PLACED SLACK
+# Negative slack fails unless signoff/pending lists the key; a report with negative slack must fail.
+check-slack: $(LAYOUT_DIR)/detail_place_timing.rpt
+	python3 scripts/check_slack.py $(LAYOUT_DIR)/detail_place_timing.rpt signoff/pending placed_setup
+	@if python3 scripts/check_slack.py tests/cases/negative_slack.rpt /dev/null placed_setup; then \
+	  echo "the slack check passed a report with negative slack"; exit 1; fi
+
+# FUNCTION
+# The sign-off's bench, coverage and mutants on the RTL, the model's self-test, the FFT unit test
+# and the bench at two lanes.
+function:
+	signoff run signoff/vdu.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function
+	python3 model/vdu_model.py --selftest
+	tests/fft/run.sh
+	LANES=2 tools/sim_bench.sh
+
+# DOCUMENTS
+docs:
+	@mkdir -p build/doc
+	for file in doc/*.rst runs/*.rst; do \
+	  rst2html --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
+	done
+
+# CONTINUOUS INTEGRATION
+# The placed netlist, with its scan chains, is proved equal to the RTL with scan_en held at 0.
+equiv-placed: $(LAYOUT_DIR)/detail_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/detail_place.v
+
+ci: function docs place check-slack check-floorplan check-floorplan-fails early equiv-placed
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)

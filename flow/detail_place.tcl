@@ -28,3 +28,4 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 check_placement -verbose
 
 save_stage detail_place
+write_verilog $layout_dir/detail_place.v
