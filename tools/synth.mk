@@ -11,7 +11,11 @@ SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+# Synthesis reruns when the content of its inputs changes, not their dates.
+$(SYNTH_DIR)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk,)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -22,15 +26,15 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 # inputs in equiv/. The scan outputs are taken off both designs because
 # the chains are stitched after synthesis.
 EQUIV_JOB := $(SYNTH_DIR)/equiv.yaml
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
-equiv: $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(SYNTH_DIR)/equiv
 	mkdir -p $(SYNTH_DIR)/equiv
 	gatesyn ref --top vdu -G LANES=4 --lib $(SYNTH_STDCELL_LIB) --lib $(SYNTH_SRAM_LIB) --remove-port scan_out \
 	    --findings $(SYNTH_DIR)/equiv/ref.findings -o $(SYNTH_DIR)/equiv/ref.v $(SYNTH_RTL)
-	sed -E -e '1,/\);/s/,[[:space:]]*scan_out([,)])/\1/' \
-	    -e 's/^([[:space:]]*)output[[:space:]]+\[15:0\][[:space:]]+scan_out;/\1wire [15:0] scan_out;/' \
-	    $(SYNTH_NETLIST) > $(SYNTH_DIR)/equiv/vdu.v
+	perl -0777 -pe 's/,\s*scan_out(\s*[,)])/$$1/; s/^(\s*)output\s+\[15:0\]\s+scan_out;/$$1wire [15:0] scan_out;/m' \
+	    $(EQUIV_NETLIST) > $(SYNTH_DIR)/equiv/vdu.v
 	! grep -q "output.*scan_out" $(SYNTH_DIR)/equiv/vdu.v
 	printf '%s\n' \
 	    "input_paths:" \
