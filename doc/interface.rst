@@ -365,11 +365,10 @@ In every case the requester sees at most one ``cfg_ack`` pulse per request.
        the reset.
    * - ``rst_n`` alone
      - served before the reset, ``cfg_ack`` low, high or falling
-     - The requester sees one acknowledge. The main domain may serve the
-       request again after the reset if ``cfg_req`` is still high then, so a
-       read returns the value from before or from after the reset, and after a
-       write the register holds the reset value or the written one. The order
-       is free.
+     - The requester sees one acknowledge, which can come during the reset. A
+       read returns the value from before the reset. A write took effect
+       before the reset, which then returns the register to its reset value.
+       The access is never served twice.
    * - ``cfg_rst_n`` alone
      - any phase
      - ``cfg_ack`` is held low and the access is abandoned. A write may or may

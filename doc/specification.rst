@@ -392,9 +392,14 @@ registers in the same ``cfg_clk`` edge, and only when the port is idle and its
 access at one ``clk`` edge, loads ``rdata_hold`` and raises ``ack_level``. The
 port side sees it through ``ack_sync``, loads the ``cfg_rdata`` output register
 and raises ``cfg_ack``. The levels fall in the same order. Only the two levels
-and their synchronizers have resets. The holding registers and ``rdata_hold``
-have none and load only while their level is idle, so a reset on one side
-cannot tear a word that the other side is sampling.
+and their synchronizers have resets, and all of them follow the port's reset
+``cfg_rst_n``. The main domain's ``req_sync`` and ``ack_level`` take it through
+a third ``vdu_reset_sync`` on ``clk``. A main-domain reset only stops new
+service while it lasts and leaves ``ack_level`` as it is, so a request that was
+served just before it is acknowledged once and never served a second time.
+The holding registers and ``rdata_hold`` have no reset and load only while
+their level is idle, so a reset on one side cannot tear a word that the other
+side is sampling.
 
 
 Resets
@@ -428,13 +433,11 @@ enough for these reasons:
   bit points to, and the SRAM contents become unreachable when the queue
   pointers clear.
 - The port reset holds ``req_level`` low for at least three ``cfg_clk``
-  cycles (60 ns). The main domain sees that level within three ``clk`` cycles
-  and lowers ``ack_level``, all before ``ack_sync`` leaves reset, so both
-  sides start idle.
-- The main reset holds ``ack_level`` low for at least three ``clk`` cycles,
-  and after release it stays low while ``req_sync`` resamples the request.
-  That is at least 40 ns, two ``cfg_clk`` cycles, so the port side always
-  sees the acknowledge fall.
+  cycles (60 ns). The same reset reaches ``req_sync`` and ``ack_level`` in the
+  main domain through their own synchronizer within three ``clk`` cycles
+  (20 ns), so both sides are idle before ``ack_sync`` leaves reset.
+- The main reset does not touch the handshake levels. It only holds off new
+  service, so four cycles are enough there as for the rest of the domain.
 
 One domain alone
 ----------------
