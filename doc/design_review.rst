@@ -114,3 +114,14 @@ testbench, and runs/ holds the flow records.
      - Free-running delay lines with a valid and position tag on every sample,
        and the twiddle index taken from each sample's own position tag.
      - tests/fft, gaps
+   * - D-1
+     - Found while the specification was written. A main reset cleared
+       ``ack_level`` while the port still held ``req_level``, so a request
+       served just before the reset could be served again after it, and its
+       late acknowledge could be taken by the next request with stale data.
+     - serious
+     - The handshake levels of both domains follow the port's reset alone.
+       A main reset only holds off new service.
+     - reset_main and reset_both pass, but they passed before the fix as
+       well, so no run yet isolates the window between service and the
+       acknowledge; listed as open
