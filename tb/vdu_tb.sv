@@ -540,13 +540,17 @@ module vdu_tb;
   end
 
   // REGISTER ACCESS
+  int cfg_hold = 0;                    // cfg_clk cycles cfg_req stays high after cfg_ack
+  bit cfg_quick = 0;                   // request at once when cfg_ack is already low
+
   task automatic cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
     int n;
     done = 0;
     rdata = 'x;
     n = 0;
-    @(posedge cfg_clk);
+    if (!cfg_quick || cfg_ack !== 1'b0)
+      @(posedge cfg_clk);
     while (cfg_ack !== 1'b0 && !cfg_abort) begin
       @(posedge cfg_clk);
       if (++n > CFG_TIMEOUT) begin
@@ -574,6 +578,16 @@ module vdu_tb;
     if (cfg_abort)
       return;
     rdata = cfg_rdata;
+    // cfg_ack must stay high while the requester keeps cfg_req high
+    for (int i = 0; i < cfg_hold && !cfg_abort; i++) begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b1 && !cfg_abort && cfg_rst_n === 1'b1) begin
+        fail($sformatf("cfg_ack fell while cfg_req was held high (%s of %04h)", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    if (cfg_abort)
+      return;
     #(0.1 * cfg_period);
     cfg_req = 1'b0;
     n = 0;
@@ -1231,9 +1245,23 @@ module vdu_tb;
     send_random_detection();
     drain();
     check_counters("counter counts");
+
+    // writes to other addresses keep both counts
+    reg_write(ADDR_CONFIG, 32'(nd_now));
+    reg_write(ADDR_VERSION, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_RESERVED, 32'hFFFF_FFFF);
+    reg_write(16'h000D, 32'hFFFF_FFFF);
+    reg_write(16'h800C, 32'hFFFF_FFFF);
+    reg_write(16'h0011, 32'hFFFF_FFFF);
+    reg_write(16'h8010, 32'hFFFF_FFFF);
+    check_counters("writes to other registers");
+
     reg_write(ADDR_DROPPED, 32'h0);
     model_dropped = 0;
     check_counters("DROPPED_BEATS cleared");
+    for (int i = 0; i < 3; i++)
+      send_beat(1'b0, {$urandom, $urandom});
     reg_write(ADDR_EARLY, 32'h0);
     model_early = 0;
     check_counters("EARLY_HEADERS cleared");
@@ -1258,6 +1286,44 @@ module vdu_tb;
     for (int i = 0; i < 8; i++) begin
       set_nd(i % 4);
       reg_expect(ADDR_CONFIG, 32'(i % 4), "back-to-back CONFIG");
+    end
+
+    // requests held high after cfg_ack, each followed at once by another access
+    for (int hold = 1; hold <= 40; hold++) begin
+      cfg_hold = hold;
+      set_nd(hold % 4);
+      cfg_hold = 0;
+      cfg_quick = 1;
+      reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, $sformatf("VERSION after a write held %0d cycles", hold));
+      cfg_quick = 0;
+      cfg_hold = hold;
+      reg_expect(ADDR_CONFIG, 32'(hold % 4), $sformatf("CONFIG read held %0d cycles", hold));
+      cfg_hold = 0;
+      cfg_quick = 1;
+      reg_expect(ADDR_RESERVED, 32'h0, $sformatf("reserved register after a read held %0d cycles", hold));
+      cfg_quick = 0;
+    end
+
+    // a held clearing write clears once, so beats sent during the hold are counted
+    for (int i = 0; i < 3; i++)
+      send_beat(1'b0, {$urandom, $urandom});
+    for (int hold = 20; hold <= 60; hold += 20) begin
+      fork
+        begin
+          cfg_hold = hold;
+          reg_write(ADDR_DROPPED, 32'h0);
+          cfg_hold = 0;
+        end
+        begin
+          wait (cfg_ack === 1'b1);
+          model_dropped = 0;
+          for (int i = 0; i < hold / 4; i++) begin
+            send_beat(1'b0, {$urandom, $urandom});
+            idle(1);
+          end
+        end
+      join
+      check_counters($sformatf("DROPPED_BEATS after a clearing write held %0d cycles", hold));
     end
   endtask
 
@@ -1322,6 +1388,41 @@ module vdu_tb;
     reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION after a reset");
   endtask
 
+  // cfg_rst_n falls while the requester still holds cfg_req high after cfg_ack. The request is
+  // kept past the point where the port is blocked, then dropped before the reset ends.
+  task automatic reset_while_held(input bit write, input int hold_cycles);
+    logic [31:0] data;
+    bit done;
+    int code;
+    code = (int'(nd_now) + 1) % 4;
+    cfg_abort = 0;
+    fork
+      begin
+        cfg_hold = 1000;
+        cfg_access(write, write ? ADDR_CONFIG : ADDR_VERSION, 32'(code), data, done);
+        cfg_hold = 0;
+      end
+      begin
+        wait (cfg_ack === 1'b1);
+        repeat (hold_cycles) @(posedge cfg_clk);
+        #((0.05 + ($urandom % 90) / 100.0) * cfg_period);
+        cfg_rst_n = 1'b0;
+        repeat (4) @(posedge cfg_clk);
+        #(0.1 * cfg_period);
+        cfg_req = 1'b0;
+        cfg_abort = 1;
+        repeat (2) @(posedge cfg_clk);
+        #(0.3 * cfg_period);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    cfg_abort = 0;
+    if (write)
+      nd_now = 2'(code);
+    reg_expect(ADDR_CONFIG, 32'(nd_now), "CONFIG after a reset during a held request");
+    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION after a reset during a held request");
+  endtask
+
   task automatic run_port_resets(input bit both);
     int length;
     realtime t0;
@@ -1346,6 +1447,10 @@ module vdu_tb;
         end
       end
     end
+
+    if (!both)
+      for (int i = 0; i < 8; i++)
+        reset_while_held(i[0], i / 2);
 
     // traffic through a register port reset
     fork
