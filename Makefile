@@ -102,8 +102,8 @@ function:
 # DOCUMENTS
 docs:
 	@mkdir -p build/doc
-	for file in doc/*.rst runs/*.rst; do \
-	  rst2html --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
+	for file in $(wildcard doc/*.rst runs/*.rst); do \
+	  rst2html --halt=warning "$$file" "build/doc/$$(basename "$$file" .rst).html" || exit 1; \
 	done
 
 # CONTINUOUS INTEGRATION

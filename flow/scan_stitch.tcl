@@ -115,16 +115,19 @@ foreach {clock count} $scan_clock_chains {
       set previous [output_net $flop]
     }
 
-    # The scan output was tied low until now. The port takes a net of its own from a buffer
+    # The scan output was tied low until now. The port takes a net of its own from a gate
     # after the chain's last flop, and the tie logic that drove only the port is removed.
+    # The gate holds the port at 0 in functional mode, where most last flops have no reset
+    # and would show an unknown value after reset.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
     set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
     $port connect $out_net
     remove_unloaded $tie_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect [port_net scan_en]
     [$buffer findITerm X] connect $out_net
     lassign [[lindex $members end] getLocation] x y
     $buffer setLocation $x $y

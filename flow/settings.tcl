@@ -50,7 +50,7 @@ set scan_flop sg13g2_sdfrbp_1
 set scan_flop_pattern sg13g2_sdfrbp*     ;# repairs may size the scan flops
 set scan_enable_pin SCE
 set scan_data_pin SCD
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_2            ;# scan_out is 0 unless scan_en is 1
 set scan_chains 16
 set scan_clock_chains {clk 15 cfg_clk 1}
 

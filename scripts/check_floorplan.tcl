@@ -280,7 +280,7 @@ verdict [expr {$supply_misses == 0}] "supply wires on [lindex $track_layers 0] t
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] || \
-    [string match {sg13g2_dlygate*} $master]}]
+    [string match {sg13g2_dlygate*} $master] || [string match {scan_out_gate_*} [$inst getName]]}]
 }
 
 proc output_of {inst} {
