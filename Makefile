@@ -1,5 +1,6 @@
 include tools/synth.mk
 include tools/layout.mk
+include tools/check_sim.mk
 
 OPENROAD ?= openroad
 SIGNOFF_EARLY_DIR := build/signoff_early
