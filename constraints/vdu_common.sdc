@@ -105,6 +105,9 @@ if {$vdu_mode eq "flow"} {
     set_max_delay -ignore_clock_latency -from [get_ports test_mode] $cfg_period
     # static input: no hold check
     set_false_path -hold -from [get_ports test_mode]
+    # scan_en gates each scan output. It is held at 0 in the functional mode
+    # and at 1 in the shift mode, so its path to scan_out exists in neither.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 
 # RESETS
