@@ -112,7 +112,8 @@ docs:
 equiv-placed: $(LAYOUT_DIR)/detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/detail_place.v
 
-ci: function docs place check-slack check-floorplan check-floorplan-fails early equiv-placed
+ci: function docs place check-slack check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
+	x-check x-check-fails early equiv-placed
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
