@@ -267,19 +267,25 @@ detection can still find the previous slot running, because a detection leaves
 the queue at slot cycle 11 of its last pass while its slot runs to cycle 31.
 Every change that adds a register updates this table.
 
+The figures are counted from the RTL and match the testbench's measurement
+(73 cycles alone, 85 at most behind a running slot, at four lanes).
+
 =================================================================  ==========
 step                                                               cycles
 =================================================================  ==========
-write register, SRAM write                                         2
-wait for the running slot to end                                   0 to 11
-sequencer start, address register, SRAM read, capture register     5
+input register, commit and slot start                              1
+wait for the running slot to end                                   0 to 12
+address register, SRAM read, capture register                      3
 merged read-stream register, lane input register                   2
-rotator, to the first FFT input                                    2
-FFT, 31 more inputs, 15 cycles of delay line, about 10 registers   56
-power, peak compare, fold selection, result register               6
-**total at four lanes** (limit 93)                                 73 to 84
+rotator (phase and operands, products, rounding sum)               3
+FFT to its first output (stage 1 to 5: 1, 8+3, 4+3, 2+1, 1+1)      24
+the other 31 outputs of the frame                                  31
+peak tracker (squares, sum, compare)                               3
+fold selection and result word                                     4
+egress FIFO and transfer                                           2
+**total at four lanes** (limit 93)                                 73 to 85
 second pass, two lanes only                                        32
-**total at two lanes** (limit 125)                                 105 to 116
+**total at two lanes** (limit 125)                                 105 to 117
 =================================================================  ==========
 
 The write is never deferred here, since no read is left once the queue is
