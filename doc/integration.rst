@@ -81,7 +81,9 @@ Power
 
 Our TopMetal1 straps run north to south over the whole block and are its supply
 pins. The SoC's TopMetal2 straps run east to west with one VDD and one VSS strap
-every 100 µm and connect to ours by vias at every crossing of the same net. Our
+every 100 µm, the VDD straps centred 25 µm and the VSS straps 75 µm above the
+die's south edge and every 100 µm from there, and they connect to ours by vias
+at every crossing of the same net. Our
 static drop analysis feeds the grid only at those crossings, so the SoC must
 keep that strap pattern over the block.
 
