@@ -119,3 +119,45 @@ clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
 
 FORCE:
+
+# CLOCK TREE, ROUTING AND FINISH
+.PHONY: cts route final gds check-clock check-clock-fails
+
+$(eval $(call layout_stage,cts,detail_place,$(SDC_FILES),cts.odb))
+$(eval $(call layout_stage,cts_repair,cts,$(SDC_FILES),cts_repair.odb))
+$(eval $(call layout_stage,global_route,cts_repair,$(SDC_FILES),global_route.odb))
+$(eval $(call layout_stage,detail_route,global_route,$(SDC_FILES),detail_route.odb))
+$(eval $(call layout_stage,finish,detail_route,$(SDC_FILES),final.odb))
+
+cts: $(LAYOUT_DIR)/cts_repair.odb
+
+route: $(LAYOUT_DIR)/detail_route.odb
+
+final: $(LAYOUT_DIR)/final.odb
+
+# GDS
+# The merge runs in KLayout from the final DEF with the cells' and the macros' layouts.
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/finish.stamp FORCE
+	$(call stamp,scripts/gds.py,$(LAYOUT_DIR)/finish.stamp)
+
+$(LAYOUT_DIR)/vdu.gds: $(LAYOUT_DIR)/gds.stamp | $(LAYOUT_DIR)/final.odb
+	klayout -b -r scripts/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd out=$@ \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/vdu.gds
+
+# CLOCK CHECK
+# Skew, insertion delay, leaf sizes and the macro lead at both corners, from the final DEF.
+check_clock = CHECK_DEF=$(1) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
+
+check-clock: $(LAYOUT_DIR)/final.odb
+	$(call check_clock,$(LAYOUT_DIR)/final.def)
+
+# The placed DEF has no tree, so the macros have no lead and the check must fail.
+check-clock-fails: $(LAYOUT_DIR)/detail_place.odb
+	@mkdir -p $(CHECK_DIR)
+	@if $(call check_clock,$(LAYOUT_DIR)/detail_place.def) > $(CHECK_DIR)/clock_placed.log 2>&1; then \
+	  echo "the clock check passed the placed layout, which has no tree"; exit 1; fi
+	@grep "^FAIL" $(CHECK_DIR)/clock_placed.log
+	@echo "the clock check failed on the placed layout, as it must"

@@ -364,3 +364,201 @@ proc box_area {boxes} {
   }
   return $area
 }
+
+# CLOCK TREE
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set layout_dont_use {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
+  sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_gate_cell sg13g2_slgcp_1
+set leaf_size 8                          ;# the library's fanout limit
+set mouth_leaf_size 6                    ;# free slots for the ECO's flops
+set leaf_diameter 100.0
+set clock_buffer_distance 600.0
+set macro_lead 0.8                       ;# ns at the slow corner, from the specification
+set macro_lead_tolerance 0.1
+set macro_trunk_spacing 400.0
+set macro_clock_buffer sg13g2_buf_16
+set macro_delay_buffer sg13g2_buf_4
+set macro_delay_limit 20
+
+# TIMING REPAIR
+set hold_margin 0.1                      ;# hold into the SRAMs needs it
+set repair_setup_margin 0.2              ;# ns, for the routes to come
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                    ;# percent
+set route_iterations 64
+
+# FINISH
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+proc load_stage_corners {stage} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $::layout_dir/$stage.odb
+}
+
+proc is_clock_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+# Nets of a clock's network from its port down through buffers, inverters and clock gates.
+proc clock_network {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set todo [list [[$block findBTerm $port] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL" || [dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_clock_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif {$master eq $::clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend todo [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Register and macro clock pins on a net, as iterms.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] || [is_clock_repeater $inst]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell && $pin eq "CLK"} {
+      continue
+    }
+    if {$pin in {CLK A_CLK}} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mouth_box {} {
+  lassign [dict get [field_geometry] box] x0 y0 x1 y1
+  return [list [expr {$x1 + $::macro_halo}] $y0 [expr {$x1 + $::mouth_width}] $y1]
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+}
+
+# Registers that drive a macro's inputs (through repeaters) or take its read data.
+proc macro_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match A_BIST* $pin] || $pin eq "A_CLK"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst ne $macro && [$inst findITerm CLK] ne "NULL" && [[$load getMTerm] getName] ne "CLK"} {
+          dict set found $inst 1
+        }
+      }
+      continue
+    }
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[$driver findITerm CLK] ne "NULL" && [[$driver getMaster] getName] ne $::clock_gate_cell} {
+        dict set found $driver 1
+        break
+      }
+      if {![is_clock_repeater $driver] && ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [dict keys $found]
+}
+
+# Latest (max) or earliest (min) rising arrival at a pin in one corner, in ns; -1 if untimed.
+# The name is the database's, with its escaped brackets.
+proc pin_arrival {name corner min_max} {
+  set pin [get_pins $name]
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set best -1
+  set paths [sta::Vertex_path_iterator $vertex rise $min_max]
+  while {[sta::VertexPathIterator_has_next $paths]} {
+    set path [sta::VertexPathIterator_next $paths]
+    if {![regexp "^\\S+ $corner " [sta::Path_tag $path]]} {
+      continue
+    }
+    set arrival [expr {[sta::Path_arrival $path] * 1e9}]
+    if {$best < 0 || ($min_max eq "max" ? $arrival > $best : $arrival < $best)} {
+      set best $arrival
+    }
+  }
+  sta::VertexPathIterator_finish $paths
+  return $best
+}
+
+# Setup at the slow corner and hold at the fast one, worst of all and of each clock group.
+proc report_corner_timing {} {
+  foreach {corner delay} {slow max fast min} {
+    set worst {}
+    foreach group {{} clk cfg_clk asynchronous} {
+      set options [list -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
+      if {$group ne ""} {
+        lappend options -path_group $group
+      }
+      set paths [find_timing_paths {*}$options]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts [format "Worst %s slack at %s%s: %.3f ns at %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
+          $corner [expr {$group eq "" ? "" : " in $group"}] [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  puts "Total negative setup slack: [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+  puts "Total negative hold slack: [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]] ns"
+}
