@@ -144,7 +144,11 @@ $(LAYOUT_DIR)/vdu.gds: $(LAYOUT_DIR)/gds.stamp | $(LAYOUT_DIR)/final.odb
 	klayout -b -r scripts/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd out=$@ \
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
-gds: $(LAYOUT_DIR)/vdu.gds
+gds: $(LAYOUT_DIR)/vdu.gds $(LAYOUT_DIR)/power.toml
+
+# Feed points of the drop analysis, compared by the sign-off with signoff/vdu.power.toml.
+$(LAYOUT_DIR)/power.toml: $(LAYOUT_DIR)/finish.stamp scripts/power_sources.py | $(LAYOUT_DIR)/final.odb
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def $@
 
 # CLOCK CHECK
 # Skew, insertion delay, leaf sizes and the macro lead at both corners, from the final DEF.

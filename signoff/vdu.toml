@@ -1,4 +1,4 @@
-include = "signoff/vdu.limits.toml"
+include = ["signoff/vdu.limits.toml", "signoff/vdu.power.toml"]
 name = "vdu-$variant"
 design = "design.json"
 
@@ -34,3 +34,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# Over 10,000 cells a release leaves the deck's extra rules out as well.
+[decks]
+extra_rules = false
+
+# The feed points follow the TopMetal1 straps of the layout.
+[[rebuilt]]
+committed = "signoff/vdu.power.toml"
+built = "build/layout/power.toml"
