@@ -8,7 +8,7 @@ CHECK_DIR := $(LAYOUT_DIR)/check
 FLOW_SETTINGS := flow/settings.tcl
 SDC_FILES := $(FLOW_SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE ci function docs check-slack equiv-placed
+.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE ci function docs check-slack equiv-placed check-route equiv-routed signoff
 
 floorplan: $(LAYOUT_DIR)/grid.odb
 
@@ -112,8 +112,27 @@ docs:
 equiv-placed: $(LAYOUT_DIR)/detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/detail_place.v
 
+# ROUTED CHECKS
+# Router markers and negative routed slack fail unless signoff/pending lists them; a report with a
+# marker must fail.
+check-route: $(LAYOUT_DIR)/final.odb
+	python3 scripts/check_router.py $(LAYOUT_DIR)/detail_route_drc.rpt signoff/pending
+	@if python3 scripts/check_router.py tests/cases/router_drc.rpt /dev/null; then \
+	  echo "the router check passed a report with a marker"; exit 1; fi
+	python3 scripts/check_slack.py $(LAYOUT_DIR)/detail_route_timing.rpt signoff/pending routed_slack
+
+# The routed netlist, without fill, is proved equal to the RTL with scan_en held at 0.
+equiv-routed: $(LAYOUT_DIR)/final.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
+
+# SIGN-OFF
+# The whole sign-off on the routed design, then our own checks; a failure is the next work.
+signoff: gds
+	signoff run signoff/vdu.toml -j 12
+	$(MAKE) check-clock check-clock-fails check-route scan-shift x-check
+
 ci: function docs place check-slack check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-	x-check x-check-fails early equiv-placed
+	x-check x-check-fails early gds check-route equiv-routed
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)

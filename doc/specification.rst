@@ -547,6 +547,20 @@ every other ``clk`` sink is balanced. ``cfg_clk`` has a small local tree at the
 port front end. Every clock gate is a ``sg13g2_slgcp_1`` behind
 ``vdu_clock_gate`` with its SCE pin on ``scan_en``.
 
+We hold the tree to these figures of our own at both corners, which the clock
+check measures on the routed layout:
+
+- skew between the registers of one clock at most 0.3 ns, because the
+  placed design had about that much setup slack left on its lane paths;
+- insertion delay of ``clk`` at most 3.0 ns at the slow corner, which keeps
+  the port registers within the port budgets once the budgets follow the tree;
+- macro lead at least 0.69 ns at the slow corner and 0.29 ns at the fast one
+  (hold into A_ADDR and A_DIN), and at most 0.9 ns at the slow corner (read
+  path).
+
+Hold misses into the macros that the lead leaves are mended by delay cells,
+budgeted at one per address and data input.
+
 
 Scan
 ====

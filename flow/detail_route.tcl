@@ -29,3 +29,16 @@ write_spef $layout_dir/detail_route.spef
 read_spef $layout_dir/detail_route.spef
 report_corner_timing
 report_design_area
+
+# ROUTED TIMING IN FUNCTIONAL MODE
+# The flow constraints leave scan_en and test_mode free; the functional view holds both at 0,
+# as the sign-off's functional mode does.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set report [open $layout_dir/detail_route_timing.rpt w]
+foreach {corner delay check} {slow max setup fast min hold} {
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+  puts $report "# Functional mode, routed, $check at the $corner corner"
+  puts $report [format "worst slack %.3f ns" [get_property $path slack]]
+  puts $report "endpoint [get_full_name [get_property $path endpoint]]"
+}
+close $report

@@ -43,3 +43,47 @@ extra_rules = false
 [[rebuilt]]
 committed = "signoff/vdu.power.toml"
 built = "build/layout/power.toml"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_regs.ack_level"]
+reason = "the register port's four-phase handshake levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stage_1"]
+modes = ["func"]
+reason = "outside pin; assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage_1", "u_handshake_reset.stage_1"]
+modes = ["func"]
+reason = "outside pin; synchronized into cfg_clk for the port and into clk for the handshake levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_wdata", "u_cfg_port.hold_addr", "u_cfg_port.hold_we"]
+reason = "held still while req_level is high; the main domain loads from them only when its synchronized req_level serves the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held still while ack_level is high; the port loads cfg_rdata only when its synchronized ack_level is taken"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "the registers use write data bits 1:0 only; the other bits are reserved and ignored"
+
+# The position tags of each FFT stage follow from the tags before them from reset on, and
+# synthesis rebuilds them from those relations; the equivalence check of the whole netlist
+# against the RTL proves them.
+[[retimed]]
+registers = ["g_lane*.u_lane.u_fft.out_pos", "g_lane*.u_lane.u_fft.s4_pos", "g_lane*.u_lane.u_fft.u_stage2.op_pos", "g_lane*.u_lane.u_fft.u_stage2.product_pos", "g_lane*.u_lane.u_fft.u_stage3.op_pos", "g_lane*.u_lane.u_fft.u_stage3.product_pos", "g_lane*.u_lane.u_fft.u_stage5.line_pos*"]
+reason = "synthesis shares the FFT position tags, which are proved by the equivalence check"
