@@ -476,7 +476,22 @@ estimate of 105,000 cells, about 1.9 mm² of cell area, the derivation is::
                  H ≈ 1.495 mm + 1.56 m,  width 1.8 H
 
 With a core margin ``m`` of a few micrometres the die is about 2.69 × 1.49 mm.
-The outline recorded at RTL freeze replaces this estimate.
+
+The outline was fixed at RTL freeze (commit 0c18741) from the synthesized
+netlist, with every flop counted at the area of its scan flop. The core margin
+is 10.08 µm east and west and 11.34 µm north and south, so that rows and
+tracks start on their grids::
+
+    standard cells with scan flops                  = 1.957 mm²
+    core area    (1.957 + 0.594) / 0.62             = 4.115 mm²
+    core         2735.04 × 1504.44 µm               = 4.115 mm²
+    die          2755.20 × 1527.12 µm               = 4.208 mm², 1.804:1
+
+After repair, the clock tree and hold buffers the routed design fills 67.5% of
+the core.
+
+The two macro columns stand 30 µm apart, the gap that the plan's field width
+of about 865 µm implies, so the field is 863.28 µm wide.
 
 Macro field
 -----------
@@ -490,13 +505,13 @@ its pins face up, and the upper one is unmirrored so that its pins face down.
 
     pair height   118.78 + 70 + 118.78            = 307.56 µm
     field height  3 × 307.56 + 2 × 10             = 942.68 µm
-    field width   2 × 416.64 + 10                 = 843.28 µm
+    field width   2 × 416.64 + 30                 = 863.28 µm
 
 The 70 µm channel between the macros of a pair is open at both ends and runs
 across both columns, so each channel serves four macros. It holds their
 capture flops, write registers, address registers and hold delay cells in
 rows that start at the pin edges. Pairs stand back to back, and a 10 µm gap
-that holds no cells separates pairs and columns. The channel height is
+that holds no cells separates the pairs. The channel height is
 confirmed at global route before the lanes are placed. Write data enters at the
 west mouth of each channel, and merged read data leaves at the east mouth.
 

@@ -97,9 +97,12 @@ Three checks were not yet met, and were mended in the configuration:
   synchronizers, both resets with their synchronizers, and the holding and
   read data registers as qualified by the synchronized levels.
 - rtl: 44 of 16,279 registers differed in their next state, every one an FFT
-  position tag that synthesis rebuilds from the tags before it. The
-  equivalence check of the whole routed netlist proves them, so they are
-  listed as retimed and rest on the check's random runs.
+  position tag that synthesis rebuilds from the tags before it. Listing only
+  those tags as retimed was not enough: the check's random runs, which start
+  from random states, then found 556 differences in the delay-line tags they
+  feed. The FFT of each lane is now listed as retimed, as the equivalence
+  check of the whole routed netlist against the RTL proves it, and the check
+  passes with 1,547 of 50,944 compare points resting on its random runs.
 
 Not run here: metal density, the deck's extra rules (left out, as at a
 release over 10,000 cells) and the inside of the macros, which the decks

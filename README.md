@@ -14,54 +14,67 @@ The picture is the placed design of run place-2 (commit eb3fc6c).
 
 ## Targets and results
 
-Figures come from commit eb3fc6c (layout) and 743ee94 (testbench), on the runs
-named in the last column. The design is **not signed off**: it is placed, not
-routed, so the layout, timing and deck checks of the sign-off have not run.
+Figures come from commit 8454b20 (routed layout, run route-1 in
+`runs/runs.csv`) and the testbench of 743ee94 and later; the RTL is frozen at
+commit 0c18741. The design is **not signed off**: the whole sign-off of
+route-1 ended with lock, function, layout, deck and timing checks passing and
+crossings, structure and rtl open, which the configuration now answers, and
+two items of our own stay open (see Status).
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 6.666 ns at the slow corner, 5% OCV, 0.2 ns uncertainty | +0.346 ns worst setup slack after placement, ideal clocks | place-2 |
-| hold at the fast corner, 0.05 ns uncertainty | not yet timed (no clock tree) | open |
-| register port clock 20 ns, asynchronous | +8.55 ns after placement | place-2 |
-| throughput, 32 cycles per detection at four lanes | 32.00 | bench workload |
+| main clock 6.666 ns at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.040 ns (sign-off, extracted) | route-1 |
+| hold at the fast corner, 0.05 ns uncertainty | hold slack +0.038 ns (sign-off, extracted) | route-1 |
+| shift mode at 50 MHz | setup +5.79 ns, hold +0.038 ns | route-1 |
+| register port clock 20 ns, asynchronous | crossings bounded; cfg_clk paths +8.2 ns | route-1 |
+| throughput, 32 cycles per detection at four lanes | 32.0 | bench workload |
 | latency at most 93 cycles (queue empty, four lanes) | 73 alone, 85 behind a running slot | bench latency |
-| two lanes: 64 cycles per detection, latency 125 | 64.00, 117 | bench at two lanes |
-| about 105,000 cells | 102,073 synthesized (97,811 without buffers and ties) | synth-2 |
-| outline 1.8:1, 62% starting utilization | die 2755.20 x 1527.12 um (1.804), 64.5% after placement repair | place-2 |
-| detection port 3.0 ns, result port 3.3 ns, register port 10 ns | in the constraints; early sign-off passes | place-2 |
-| static IR drop at most 3% per rail | not yet analyzed | open |
-| sign-off | function checks pass (lock, design, bench, coverage, mutants); layout checks open | CI |
+| two lanes: 64 cycles per detection, latency 125 | 64.0, 117 | bench at two lanes |
+| about 105,000 cells | 102,061 synthesized (97,799 logic cells) | route-1 |
+| outline 1.8:1, 62% starting utilization | die 2755.20 x 1527.12 um (4.208 mm2, 1.804:1), sized at 62%, 67.5% routed | route-1 |
+| port budgets 3.0 / 3.3 / 10 ns | met in both modes (sign-off sdc, slack, clocks) | route-1 |
+| static IR drop at most 3% per rail | 0.17% (2.0 mV), fed at the SoC strap crossings | route-1 |
+| DRC and LVS | 0 markers; LVS clean | route-1 |
+| power on the workload | 171.9 mW | route-1 |
 
 ## Status
 
 Closed:
 
-- Specification, interface and review notes in `doc/`, and a bit-exact
-  reference model in `model/`.
-- The full RTL at four lanes, its self-checking testbench (ten runs, at four
-  and two lanes) and the FFT unit test. The sign-off's bench, coverage and
-  mutant checks pass.
-- Constraints of the functional and shift modes.
-- The flow through detailed placement with scan chains, placed at the slow
-  corner with positive slack, and proved equal to the RTL.
+- Specification, interface, review and integration notes in `doc/`, and a
+  bit-exact reference model in `model/`.
+- RTL at four lanes, frozen at commit 0c18741. Its self-checking testbench
+  (ten runs, at four and two lanes), the FFT unit test, coverage (100% of
+  lines, 99.7% of branches) and mutants (29 of 30, 19 of 20 in control logic).
+- Constraints of the functional and shift modes, and the flow from RTL to GDS
+  with scan chains, clock tree, macro clock lead, routing and fill.
+- Scan shift through all sixteen chains, and no unknown control output after
+  reset, on the placed netlist.
+- Equivalence of the routed netlist with the RTL.
 
-Open (each listed in `signoff/pending`):
+Open (listed in `signoff/pending`):
 
-- Clock tree, routing, the GDS and the whole sign-off in both modes.
-- Hold at the fast corner, the SRAM clock lead, static IR drop.
-- RTL freeze and the outline's entry in the limits.
+- Clock skew at the slow corner 0.330 ns against the clock plan's 0.3 ns.
+- 12 Metal1 spacing markers of the router's own check beside the macros' pin
+  edges, which the sign-off's routing check and the DRC deck do not show.
+- Two mutants that reach no port (`runs/verification.rst`), and no bench run
+  that isolates the register handshake's double-service window
+  (`doc/design_review.rst`, row D-1).
 - The receive-channel blanking ECO.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off's function checks on the
 RTL, the model's self-test, the FFT unit test, the testbench at two lanes, the
-documents, the flow through placement, the placed-slack check, the floorplan
-check, the early sign-off of the placed design and the equivalence check of the
-placed netlist.
+documents, the flow through placement with the placed-slack, floorplan, scan
+shift and reset checks, the early sign-off of the placed design, the flow on
+to the GDS with the router-marker and routed-slack checks, and the
+equivalence check of the routed netlist. `make signoff` builds the GDS, runs
+the whole sign-off and then our own clock, routing, scan and reset checks.
 
-Other targets: `make synth`, `make place`, `make picture`, `make early`,
-`make check-floorplan`, `make equiv`. Results go to `build/`.
+Other targets: `make synth`, `make place`, `make route`, `make gds`,
+`make picture`, `make early`, `make check-floorplan`, `make check-clock`,
+`make equiv`. Results go to `build/`.
 
 The project needs these installed tools:
 
