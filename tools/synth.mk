@@ -35,7 +35,7 @@ equiv: $(EQUIV_NETLIST)
 	    --findings $(SYNTH_DIR)/equiv/ref.findings -o $(SYNTH_DIR)/equiv/ref.v $(SYNTH_RTL)
 	perl -0777 -pe 's/,\s*scan_out(\s*[,)])/$$1/; s/^(\s*)output\s+\[15:0\]\s+scan_out;/$$1wire [15:0] scan_out;/m' \
 	    $(EQUIV_NETLIST) > $(SYNTH_DIR)/equiv/vdu.v
-	! grep -q "output.*scan_out" $(SYNTH_DIR)/equiv/vdu.v
+	! grep -qE "^\s*output\s[^;]*\bscan_out;" $(SYNTH_DIR)/equiv/vdu.v
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
