@@ -34,7 +34,9 @@ testbench, and runs/ holds the flow records.
      - The macro clock lead is derived from hold at both corners and from the
        read path (0.8 ns at the slow corner), with one delay cell budgeted per
        address and data input.
-     - routed timing records in runs/, hold into the macros at both corners
+     - first routed pass (runs/route.rst): lead of 0.76 to 0.83 ns at the slow
+       corner and 0.35 to 0.38 ns at the fast one, delay cells on 236 of 516
+       macro inputs, hold slack +0.038 ns at the fast corner
    * - DR-3
      - After a main reset alone in mid-detection, the remaining channel beats
        were taken as a header and channels, and every later detection was out
@@ -66,7 +68,8 @@ testbench, and runs/ holds the flow records.
      - serious
      - Leaves near the merged read-stream register and the register file take
        at most six sinks, and that area is placed at a lower density.
-     - placement record in runs/, free leaf slots in that region
+     - placement record in runs/ (99,504 um2 free by the read-stream
+       register) and the routed clock check (largest leaf there six sinks)
    * - DR-7
      - The pruned first FFT stage used a 12-stage delay line, which put the
        twiddled samples at positions 12 to 23 instead of 16 to 27. A single
