@@ -107,3 +107,12 @@ Three checks were not yet met, and were mended in the configuration:
 Not run here: metal density, the deck's extra rules (left out, as at a
 release over 10,000 cells) and the inside of the macros, which the decks
 treat as black boxes.
+
+Second whole run
+================
+
+With those entries the whole sign-off was run again on commit e26810f, with
+``--record``, and gave SIGNOFF PASS: 30 checks passed, and frozen, levels,
+faults and record had nothing to judge. Its verdict lines are in
+``runs/signoff_route1.txt`` and its figures in ``runs/signoff.csv``. The
+clock skew and the router's markers above stay open as our own items.

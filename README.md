@@ -14,19 +14,21 @@ The picture is the placed design of run place-2 (commit eb3fc6c).
 
 ## Targets and results
 
-Figures come from commit 8454b20 (routed layout, run route-1 in
-`runs/runs.csv`) and the testbench of 743ee94 and later; the RTL is frozen at
-commit 0c18741. The design is **not signed off**: the whole sign-off of
-route-1 ended with lock, function, layout, deck and timing checks passing and
-crossings, structure and rtl open, which the configuration now answers, and
-two items of our own stay open (see Status).
+Figures come from commit e26810f (routed layout of run route-1 in
+`runs/runs.csv`); the RTL is frozen at commit 0c18741. On that commit the
+sign-off command gives **SIGNOFF PASS** (verdict lines in
+`runs/signoff_route1.txt`, figures in `runs/signoff.csv`). The block is still
+**not signed off** as a whole, because two of our own checks miss: the clock
+check reads 0.330 ns of skew at the slow corner against the clock plan's
+0.3 ns, and the router's own check leaves 12 Metal1 markers beside the macros
+(see Status).
 
 | target (specification) | measured | run |
 |---|---|---|
 | main clock 6.666 ns at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.040 ns (sign-off, extracted) | route-1 |
 | hold at the fast corner, 0.05 ns uncertainty | hold slack +0.038 ns (sign-off, extracted) | route-1 |
 | shift mode at 50 MHz | setup +5.79 ns, hold +0.038 ns | route-1 |
-| register port clock 20 ns, asynchronous | crossings bounded; cfg_clk paths +8.2 ns | route-1 |
+| register port clock 20 ns, asynchronous | crossings bounded and listed; cfg_clk paths +8.2 ns | route-1 |
 | throughput, 32 cycles per detection at four lanes | 32.0 | bench workload |
 | latency at most 93 cycles (queue empty, four lanes) | 73 alone, 85 behind a running slot | bench latency |
 | two lanes: 64 cycles per detection, latency 125 | 64.0, 117 | bench at two lanes |
@@ -35,6 +37,7 @@ two items of our own stay open (see Status).
 | port budgets 3.0 / 3.3 / 10 ns | met in both modes (sign-off sdc, slack, clocks) | route-1 |
 | static IR drop at most 3% per rail | 0.17% (2.0 mV), fed at the SoC strap crossings | route-1 |
 | DRC and LVS | 0 markers; LVS clean | route-1 |
+| equivalence, routed netlist against the RTL | proved (scan_en held at 0) | route-1, CI |
 | power on the workload | 171.9 mW | route-1 |
 
 ## Status
