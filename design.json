@@ -71,7 +71,8 @@
       "+test=reset_cfg +seed=7",
       "+test=reset_both +seed=8",
       "+test=gaps +seed=9",
-      "+test=cases +seed=10"
+      "+test=cases +seed=10",
+      "+test=handshake_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,6 +125,5 @@ testbench, and runs/ holds the flow records.
      - serious
      - The handshake levels of both domains follow the port's reset alone.
        A main reset only holds off new service.
-     - reset_main and reset_both pass, but they passed before the fix as
-       well, so no run yet isolates the window between service and the
-       acknowledge; listed as open
+     - handshake_reset, which fails with the fix reverted (*Verification of
+       the RTL*, section Register access across a main reset)

@@ -49,6 +49,94 @@ where it is overwritten, or after the sampling cycle. The sign-off's proof of
 both ran out of time, so they count as survivors and are listed here as a
 known weakness of the bench, not as proved equivalent.
 
+We tried both again. The reasoning above still holds with a main reset in
+mid-frame and with any idle gap between frames, because a lane's clock
+restarts with a new frame at position 0. Copies of the RTL with each mutation
+pass all eleven bench runs in the simulator, ``handshake_reset`` included. A scan-mode input does not help
+either: with ``scan_en`` at 1 every clock gate is open and the peak register
+loads each cycle in both designs.
+
+``tools/mutant_equiv.sh peak3`` and ``tools/mutant_equiv.sh fft1`` then try the
+proof. The script sets the mutation as a parameter of the shared module for
+the one lane, synthesizes the copy and proves the netlist equal to the copy's
+own RTL. It then checks the netlist against the unmutated RTL after a reset of
+both domains with ``scan_en`` and ``test_mode`` held low. Every start of the
+mutant must act as some start of the RTL. A third copy whose VERSION reads
+revision 2 serves as the bad input. Each check against the unmutated RTL had
+one thread and 1,200 s.
+
+==================  ================  =================================
+copy                against own RTL   against the unmutated RTL
+==================  ================  =================================
+peak3               equal             no answer, time limit
+fft1                equal             no answer, time limit
+VERSION revision 2  equal             no answer, time limit
+==================  ================  =================================
+
+With both designs started from the reset instead, all three copies were
+reported different at ``cfg_rdata[19]``. That register has no reset, so the
+difference is its start value and not the mutation. The check therefore
+neither proves the two mutants nor finds the known difference of the bad
+copy within the limit, and both mutants stay survivors. A longer limit, more
+threads, or a proof taken lane by lane with the frame timing as an
+assumption are still open.
+
+Register access across a main reset
+===================================
+
+Review row D-1 had no run that isolated the window between the service of a
+register access and its acknowledge. Before the fix a main reset cleared
+``ack_level`` while the port still held ``req_level``, so a request served in
+the last cycles before the reset was served again after it. Run
+``handshake_reset`` now covers that window. It makes a CONFIG write, a CONFIG
+read and a DROPPED_BEATS clear while ``rst_n`` falls for four cycles, in steps
+of a third of a ``clk`` cycle from 2.7 cycles before to 5 cycles after the
+``cfg_clk`` edge that takes ``cfg_req``. The 24 steps are run twice for each
+access, 144 accesses in all, and the port reset stays high.
+
+The bench puts the serving edge at the third ``clk`` edge after that
+``cfg_clk`` edge and the reset at the third ``clk`` edge with ``rst_n`` low,
+as *VDU specification*, sections Register crossing and Resets, give them. An
+access served at or before the reset edge must then act as served before the
+reset:
+
+- a write leaves CONFIG at its reset value,
+- a read returns the CONFIG value from before the reset,
+- a clear leaves DROPPED_BEATS counting all 12 channel beats sent after the
+  reset.
+
+A later access must act as served after the reset. Every access must give
+exactly one ``cfg_ack`` pulse, and the next access (a VERSION read) must
+return its own data. Where either edge meets a ``clk`` edge both outcomes are
+accepted. The run fails if no access of a kind was served within two cycles
+before the reset.
+
+We ran ``tools/sim_bench.sh handshake_reset``, with and without
+``SIMULATOR=verilator``, here and in a copy whose RTL has the fix reverted
+(the handshake levels reset by the main reset again).
+
+=============  ========================  ============================
+RTL            simulator                 Verilator
+=============  ========================  ============================
+current        pass, 0.9 s               pass, 0.5 s
+fix reverted   fail, 32 of 144 accesses  fail, stops at the first miss
+=============  ========================  ============================
+
+With the current RTL 102 accesses were served before the reset (56 of them
+within two cycles of it), 41 after it, and one met a ``clk`` edge. With the fix
+reverted the misses fall where the reset takes hold 0 or 1 cycles after
+service (12 writes, 8 reads, 12 clears)::
+
+    BENCH FAIL at 23415.542 ns: CONFIG 00000001 after a write of 1 served before a reset 0 cycles after it
+    BENCH FAIL at 25662.262 ns: DROPPED_BEATS 10 after a clearing write served before a reset 0 cycles after it, 12 beats after the reset (1 after cfg_ack)
+    BENCH FAIL at 27888.922 ns: CONFIG read returned 00000003 with CONFIG at 1, served before a reset 0 cycles after it
+    BENCH FAIL at 34448.542 ns: CONFIG 00000002 after a write of 2 served before a reset 1 cycles after it
+
+The acknowledge stayed single in the reverted copy, so the second service
+shows only in the data. Note that the run derives the serving edge from the
+synchronizer depth, so a change to the register crossing needs the run
+changed with it.
+
 Other benches
 =============
 

@@ -317,6 +317,7 @@ module vdu_tb;
   int          rst_high_edges = 0;
   bit          rst_seen = 0;
   int          rst_out_count = 0;       // resets that reached the third edge after rst_n fell
+  longint      rst_out_cycle = 0;       // cycle of that third edge
 
   bit          armed = 0;               // outputs are judged from here on
   bit          prev_ready = 0;
@@ -424,8 +425,10 @@ module vdu_tb;
       if (rst_high_edges < 1000000)
         rst_high_edges++;
     end
-    if (rst_low_edges == 3)
+    if (rst_low_edges == 3) begin
       rst_out_count++;
+      rst_out_cycle = cycle;
+    end
 
     // outputs blocked from the second edge after rst_n falls until two edges after it rises
     if ((rst_n === 1'b0 && rst_low_edges >= 3) || (rst_n === 1'b1 && rst_seen && rst_high_edges <= 2)) begin
@@ -537,6 +540,16 @@ module vdu_tb;
   always @(cfg_ack) begin
     if (armed && $realtime != last_cfg_edge)
       fail("cfg_ack changed between cfg_clk edges");
+  end
+
+  // acknowledge pulses as the requester sees them
+  int ack_pulses = 0;
+  bit ack_seen = 0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_ack === 1'b1 && !ack_seen)
+      ack_pulses++;
+    ack_seen = (cfg_ack === 1'b1);
   end
 
   // REGISTER ACCESS
@@ -1475,6 +1488,149 @@ module vdu_tb;
     check_counters("after register port resets");
   endtask
 
+  // RUN: REGISTER ACCESS ACROSS A MAIN RESET
+  // The main domain serves a request at the third clk edge after the cfg_clk edge that takes
+  // cfg_req (two synchronizer flops, then the serving edge), and its reset takes hold at the third
+  // clk edge with rst_n low. An access served at or before that edge is served before the reset.
+  // Either outcome is accepted where that cfg_clk edge or the fall of rst_n meets a clk edge,
+  // because the order of the two is then up to the simulator.
+  int served_before = 0;
+  int served_after = 0;
+  int served_either = 0;
+  int window_points [3] = '{0, 0, 0};
+
+  function automatic bit near_clk_edge();
+    realtime since;
+    since = $realtime - last_clk_edge;
+    return since < 0.01 || clk_period - since < 0.01;
+  endfunction
+
+  task automatic access_across_reset(input int kind, input int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] addr;
+    bit          done;
+    int          old_code;
+    int          new_code;
+    int          acks;
+    int          resets;
+    int          dropped_at_ack;
+    int          verdict;
+    longint      serve_cycle;
+    longint      margin;
+    bit          edges_meet;
+    string       what;
+    string       expected_text;
+
+    // known state before the access
+    old_code = $urandom % 3;
+    new_code = (old_code + 1 + $urandom % 2) % 3;
+    set_nd(old_code);
+    if (kind == 2)
+      for (int i = 0; i < 5; i++)
+        send_beat(1'b0, {$urandom, $urandom});
+    addr = (kind == 2) ? ADDR_DROPPED : ADDR_CONFIG;
+    what = kind == 0 ? "CONFIG write" : kind == 1 ? "CONFIG read" : "DROPPED_BEATS clear";
+
+    // access and reset
+    repeat (2) @(posedge cfg_clk);
+    acks = ack_pulses;
+    resets = rst_out_count;
+    dropped_at_ack = 0;
+    serve_cycle = 0;
+    edges_meet = 0;
+    cfg_quick = 1;
+    fork
+      cfg_access(kind != 1, addr, 32'(new_code), data, done);
+      begin
+        #(cfg_period + step * clk_period / 3.0);
+        rst_n = 1'b0;
+        edges_meet |= near_clk_edge();
+        #(4.0 * clk_period);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge cfg_clk);
+        serve_cycle = cycle + 3;
+        edges_meet |= near_clk_edge();
+        wait (cfg_ack === 1'b1);
+        if (rst_out_count != resets)
+          dropped_at_ack = model_dropped;
+      end
+      if (kind == 2) begin
+        wait (rst_out_count != resets);
+        wait (rst_n === 1'b1);
+        for (int i = 0; i < 12; i++)
+          send_beat(1'b0, {$urandom, $urandom});
+      end
+    join
+    cfg_quick = 0;
+    repeat (20) @(posedge cfg_clk);
+
+    if (!done)
+      fail($sformatf("%s across a main reset did not complete", what));
+    if (rst_out_count != resets + 1)
+      fail($sformatf("%s: the main reset did not take hold", what));
+    if (ack_pulses - acks != 1)
+      fail($sformatf("%s across a main reset gave %0d cfg_ack pulses", what, ack_pulses - acks));
+
+    margin = rst_out_cycle - serve_cycle;
+    verdict = edges_meet ? 0 : margin >= 0 ? 1 : -1;
+    case (verdict)
+      1: served_before++;
+      -1: served_after++;
+      default: served_either++;
+    endcase
+    if (verdict == 1 && margin <= 2)
+      window_points[kind]++;
+    expected_text = verdict == 1 ? "before" : verdict == -1 ? "after" : "before or after";
+
+    // the access itself, then fresh data on the next ones
+    if (kind == 1 && !((verdict >= 0 && data === 32'(old_code)) || (verdict <= 0 && data === 32'd3)))
+      fail($sformatf("%s returned %08h with CONFIG at %0d, served %s a reset %0d cycles after it",
+                     what, data, old_code, expected_text, margin));
+    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, $sformatf("VERSION after a %s across a main reset", what));
+    if (kind == 2) begin
+      reg_read(ADDR_DROPPED, value);
+      if (!((verdict >= 0 && value === 32'(model_dropped)) ||
+            (verdict <= 0 && value <= 32'(model_dropped) && value >= 32'(model_dropped - dropped_at_ack))))
+        fail($sformatf("DROPPED_BEATS %0d after a clearing write served %s a reset %0d cycles after it, %0d beats after the reset (%0d after cfg_ack)",
+                       value, expected_text, margin, model_dropped, model_dropped - dropped_at_ack));
+      reg_write(ADDR_DROPPED, 32'h0);
+      model_dropped = 0;
+    end
+    reg_read(ADDR_CONFIG, value);
+    if (kind == 0 && !((verdict >= 0 && value === 32'd3) || (verdict <= 0 && value === 32'(new_code))))
+      fail($sformatf("CONFIG %08h after a write of %0d served %s a reset %0d cycles after it",
+                     value, new_code, expected_text, margin));
+    if (kind != 0 && value !== 32'd3)
+      fail($sformatf("CONFIG %08h after a %s across a main reset", value, what));
+    nd_now = 2'(value);
+  endtask
+
+  task automatic run_handshake_reset();
+    watchdog_cycles = 120000;
+    ready_mode = 0;
+
+    // reset falls in steps of a third of a clk cycle around the serving edge
+    for (int pass = 0; pass < 2; pass++)
+      for (int step = -8; step <= 15; step++)
+        for (int kind = 0; kind < 3; kind++)
+          access_across_reset(kind, step);
+    $display("accesses served before the reset %0d, after it %0d, edges met %0d", served_before,
+             served_after, served_either);
+    $display("served at most two cycles before the reset: %0d writes, %0d reads, %0d clears", window_points[0],
+             window_points[1], window_points[2]);
+    if (window_points[0] == 0 || window_points[1] == 0 || window_points[2] == 0)
+      fail("the sweep missed the cycles just before the reset for some kind of access");
+
+    for (int i = 0; i < 3; i++)
+      send_random_detection();
+    drain();
+    check_counters("after the accesses across main resets");
+  endtask
+
   // RUN: SLOT GAPS
   task automatic run_gaps();
     string spacing;
@@ -1566,6 +1722,7 @@ module vdu_tb;
       "regs":         run_regs();
       "reset_cfg":    run_port_resets(1'b0);
       "reset_both":   run_port_resets(1'b1);
+      "handshake_reset": run_handshake_reset();
       "gaps":         run_gaps();
       "cases":        run_cases();
       default:        fail($sformatf("unknown run '%s'", test_name));
