@@ -250,6 +250,14 @@ Stage 1 keeps ``mul(x[n], 32n)`` in a 12-word buffer written at positions 0 to
 8 + 4 + 2 + 1 = 15 words of delay line. Every valid bit and tag register has a
 reset, and the data words need none.
 
+The butterfly clears the lower-half bit of its output tag with
+``in_pos & ~(5'(D))``. Without the outer parentheses the sign-off's reader of
+the RTL takes ``~5'(D)`` as ``5'(D)``, while synthesis and both simulators
+take it as written, and its register check then reported 44 position tags as
+differing from the RTL. With the parentheses every reader agrees, and the
+check passes with no register excepted. The synthesized netlist is the same
+file either way (102,073 cells).
+
 Throughput
 ----------
 

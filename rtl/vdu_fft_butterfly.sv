@@ -96,7 +96,7 @@ module vdu_fft_butterfly #(
       out_im    = a_im;
     end else begin
       out_valid = in_lower;
-      out_pos   = in_pos & ~5'(D);
+      out_pos   = in_pos & ~(5'(D));
       out_re    = sum_re;
       out_im    = sum_im;
     end

@@ -81,9 +81,3 @@ what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the registers use write data bits 1:0 only; the other bits are reserved and ignored"
 
-# The FFT's position tags follow from the tags before them from reset on, and synthesis
-# rebuilds them from those relations, so single tag bits differ from the RTL's next state.
-# The equivalence check of the whole routed netlist against the RTL proves the FFTs.
-[[retimed]]
-registers = ["g_lane*.u_lane.u_fft.*"]
-reason = "synthesis rebuilds the FFT position tags from invariants that hold from reset; the equivalence check proves the FFTs"
