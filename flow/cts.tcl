@@ -31,10 +31,134 @@ foreach macro [sram_instances] {
   $pin connect $macro_clock
 }
 
+# GATE PLACEMENT
+# The placer leaves some clock gates far from their registers, a few across a row of macros,
+# and the registers of one header queue entry spread along up to 1,270 um of the queue strips
+# behind one gate. Such a branch carries long wires below a weak gate and arrives late once
+# routed. A gate's registers are cut into groups no wider than the limit along the wider side,
+# each group after the first gets a copy of the gate on the same clock, enable and scan enable,
+# and every gate goes to the middle of its group.
+proc centre_of {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 0]}]
+    set sum_y [expr {$sum_y + [lindex $load 1]}]
+  }
+  return [list [um [expr {$sum_x / [llength $loads]}]] [um [expr {$sum_y / [llength $loads]}]]]
+}
+
+set reserved [dict keys $eco_leaf_slots]
+set copied 0
+set moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set direct 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set direct 0
+    }
+    lassign [iterm_location $iterm] x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {!$direct || ![llength $loads]} {
+    continue
+  }
+
+  # Groups along the wider side
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set groups {}
+  set group {}
+  foreach load [lsort -real -index $axis $loads] {
+    if {[llength $group] && [lindex $load $axis] - [lindex $group 0 $axis] > $gate_group_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  if {[$gate getName] in $reserved} {
+    set groups [list $loads]
+  }
+
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set name "[$gate getName]_copy$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_output [odb::dbNet_create $block "[$output getName]_copy$index"]
+    $copy_output setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_output
+    foreach load [lindex $groups $index] {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $copy_output
+    }
+    $copy setLocation {*}[centre_of [lindex $groups $index]]
+    $copy setPlacementStatus PLACED
+    incr copied
+  }
+  $gate setLocation {*}[centre_of [lindex $groups 0]]
+  incr moved
+}
+puts "Clock gate copies for groups of registers: $copied"
+puts "Clock gates moved to the middle of their registers: $moved"
+detailed_placement
+
+# CHANNEL BRANCHES
+# Metal1 to Metal4 are closed over the macros, Metal5 runs east-west and the column gap is
+# full of the macros' own wires, so a clock net can leave a channel only at its ends. The tree
+# builder does not see that and joins registers in a channel with registers beyond a row of
+# macros, whose nets then run round the field. Each channel's registers and clock gates are
+# hung on a buffer of their own at the channel's east end, which the tree builder reaches from
+# outside the field and balances like a clock gate.
+set field [field_geometry]
+lassign [dict get $field box] field_x0 field_y0 field_x1 field_y1
+set clock_net [[$block findBTerm clk] getNet]
+set row 0
+foreach channel [dict get $field channels] {
+  lassign $channel x0 y0 x1 y1
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_clock_buffer] channel_clock_$row]
+  [$buffer findITerm A] connect $clock_net
+  set branch [odb::dbNet_create $block channel_clock_$row]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  set moved 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} {
+      continue
+    }
+    lassign [iterm_location $iterm] x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      $iterm disconnect
+      $iterm connect $branch
+      incr moved
+    }
+  }
+  $buffer setLocation [um [expr {$x1 + $macro_halo + 2.0}]] [um [expr {($y0 + $y1) / 2}]]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells channel_clock_$row]
+  puts "Channel $row clock branch: $moved clock pins"
+  incr row
+}
+detailed_placement
+
 # REGISTER TREE
+# Without a skew limit the builder spends skew on timing, and the routed skew then passed the
+# plan's 0.3 ns.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter \
-  -distance_between_buffers $clock_buffer_distance
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew
 
 # ROOT
 # The tree builder leaves its root buffer at the clock pin on the north edge. It moves to the
@@ -53,44 +177,31 @@ insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $clock_root_buffe
   -location [list [expr {($pin_x0 + $pin_x1) / 2}] [expr {$core_y1 - 2 * $row_height}]] \
   -buffer_name clock_input -net_name clock_input
 
-# MOUTH LEAVES
-# A leaf with a register in the mouth region and more than six of them is split in two by a
-# copy of its buffer on the same input net, so both halves keep the leaf's delay.
-lassign [mouth_box] mouth_x0 mouth_y0 mouth_x1 mouth_y1
-set split 0
-set gate_leaves {}
-foreach net [clock_network clk] {
-  set sinks [clock_sinks $net]
-  if {[llength $sinks] <= $mouth_leaf_size} {
-    continue
-  }
-  set placed {}
-  set in_mouth 0
-  foreach sink $sinks {
-    lassign [iterm_location $sink] x y
-    if {$x >= $mouth_x0 && $x <= $mouth_x1 && $y >= $mouth_y0 && $y <= $mouth_y1} {
-      set in_mouth 1
-    }
-    lappend placed [list $x $y $sink]
-  }
-  if {!$in_mouth} {
-    continue
-  }
+# LEAF SPLIT
+# A leaf is split in two by a copy of its buffer on the same input net, so both halves keep
+# the leaf's delay. The sinks are cut by position, the east or north half moving.
+proc split_leaf {net} {
+  set block [ord::get_db_block]
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
-    lappend gate_leaves [$net getName]
-    continue
+  set placed {}
+  foreach sink [clock_sinks $net] {
+    lassign [iterm_location $sink] x y
+    lappend placed [list $x $y $sink]
   }
   set placed [lsort -real -index 1 [lsort -real -index 0 $placed]]
   set moved [lrange $placed [expr {[llength $placed] / 2}] end]
-  set twin [odb::dbInst_create $block [$driver getMaster] "[plain_name $driver]_half"]
+  set name "[plain_name $driver]_half"
+  for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+    set name "[plain_name $driver]_half$index"
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
-  set half [odb::dbNet_create $block "[$net getName]_half"]
+  set half [odb::dbNet_create $block "${name}_out"]
   $half setSigType CLOCK
   [$twin findITerm X] connect $half
   set sum_x 0.0
@@ -105,6 +216,43 @@ foreach net [clock_network clk] {
   set count [llength $moved]
   $twin setLocation [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]
   $twin setPlacementStatus PLACED
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# MOUTH LEAVES
+# A leaf with a register in the mouth region takes at most six of them.
+lassign [mouth_box] mouth_x0 mouth_y0 mouth_x1 mouth_y1
+set split 0
+set gate_leaves {}
+foreach net [clock_network clk] {
+  set sinks [clock_sinks $net]
+  if {[llength $sinks] <= $mouth_leaf_size} {
+    continue
+  }
+  set in_mouth 0
+  foreach sink $sinks {
+    lassign [iterm_location $sink] x y
+    if {$x >= $mouth_x0 && $x <= $mouth_x1 && $y >= $mouth_y0 && $y <= $mouth_y1} {
+      set in_mouth 1
+    }
+  }
+  if {!$in_mouth} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+    lappend gate_leaves [$net getName]
+    continue
+  }
+  split_leaf $net
   incr split
 }
 puts "Mouth leaves split: $split"
@@ -112,13 +260,42 @@ if {[llength $gate_leaves]} {
   puts "Mouth leaves on clock gates, left whole: $gate_leaves"
 }
 
+# ECO LEAVES
+# The blanking ECO hangs its flops on the leaves below these gates once the tree is frozen.
+# The fullest leaf is split until the free slots below each gate suffice.
+foreach {gate slots} $eco_leaf_slots {
+  while 1 {
+    set free 0
+    set fullest NULL
+    set most 1
+    foreach net [gate_leaves $gate] {
+      set fanout [net_fanout $net]
+      set free [expr {$free + max(0, $leaf_size - $fanout)}]
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_clock_repeater $driver]} {
+        continue
+      }
+      if {[net_fanout [[$driver findITerm A] getNet]] < $leaf_size && $fanout > $most} {
+        set most $fanout
+        set fullest $net
+      }
+    }
+    if {$free >= $slots} {
+      break
+    }
+    if {$fullest eq "NULL"} {
+      error "below $gate only $free free leaf slots, and no leaf can be split"
+    }
+    split_leaf $fullest
+  }
+  puts "ECO leaves below $gate: $free free slots (at least $slots)"
+}
+
 # MACRO BRANCH
 # A trunk from the root buffer's output to the middle of the field, one buffer there, and
 # one in the middle of each channel for the four macros whose pins face it.
 set root_net [[$root findITerm X] getNet]
 lassign [box_um [$root getBBox]] root_x root_y
-set field [field_geometry]
-lassign [dict get $field box] field_x0 field_y0 field_x1 field_y1
 set centre_x [expr {($field_x0 + $field_x1) / 2}]
 set centre_y [expr {($field_y0 + $field_y1) / 2}]
 
@@ -193,22 +370,51 @@ proc macro_lead {} {
   return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
-set centre [$block findInst macro_clock_centre]
-for {set added 0} {$added <= $macro_delay_limit} {incr added} {
+# Delay buffers go in ahead of the centre buffer, each of the size that brings the mean lead
+# nearest the target, until no size brings it nearer. The target is set above the lead that
+# the routed layout must show, by what routing took off it in trials.
+proc lead_error {} {
   lassign [macro_lead] lead_min lead_max
-  puts [format "Macro lead %.3f to %.3f ns with %d delay buffers" $lead_min $lead_max $added]
-  if {($lead_min + $lead_max) / 2 <= $macro_lead + $macro_lead_tolerance / 2} {
+  return [expr {abs(($lead_min + $lead_max) / 2 - $::lead_target)}]
+}
+
+set centre [$block findInst macro_clock_centre]
+set lead_target [expr {$macro_lead + $macro_lead_routing}]
+set error [lead_error]
+for {set added 0} {$added < $macro_delay_limit} {incr added} {
+  lassign [macro_lead] lead_min lead_max
+  puts [format "Macro lead %.3f to %.3f ns with %d delay buffers (target %.2f)" $lead_min $lead_max \
+    $added $lead_target]
+  set best {}
+  foreach master $macro_delay_buffers {
+    set delayed [add_clock_buffer macro_clock_delay_$added $master [[$centre findITerm A] getNet] \
+      $centre_x $centre_y]
+    [$centre findITerm A] disconnect
+    [$centre findITerm A] connect $delayed
+    estimate_parasitics -placement
+    set trial [lead_error]
+    if {$trial < $error} {
+      set error $trial
+      set best $master
+    }
+    set buffer [$block findInst macro_clock_delay_$added]
+    [$centre findITerm A] disconnect
+    [$centre findITerm A] connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+  }
+  if {$best eq ""} {
     break
   }
-  set delayed [add_clock_buffer macro_clock_delay_$added $macro_delay_buffer \
-    [[$centre findITerm A] getNet] $centre_x $centre_y]
+  set delayed [add_clock_buffer macro_clock_delay_$added $best [[$centre findITerm A] getNet] \
+    $centre_x $centre_y]
   [$centre findITerm A] disconnect
   [$centre findITerm A] connect $delayed
   estimate_parasitics -placement
 }
-if {$lead_min < $macro_lead - $macro_lead_tolerance || $lead_max > $macro_lead + $macro_lead_tolerance} {
-  puts [format "WARNING macro lead %.3f to %.3f ns is off %.2f ns" $lead_min $lead_max $macro_lead]
-}
+lassign [macro_lead] lead_min lead_max
+puts [format "Macro lead %.3f to %.3f ns with %d delay buffers (target %.2f)" $lead_min $lead_max \
+  $added $lead_target]
 foreach inst [$block getInsts] {
   if {[string match macro_clock_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]

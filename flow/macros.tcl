@@ -118,7 +118,10 @@ foreach row [dict get $field channels] {
   set previous_top [expr {$y1 + $macro_height}]
 }
 
-# Rows in the gap between the columns are dropped: that gap only carries wires.
-cut_rows -halo_width_x $macro_halo -halo_width_y 0 -row_min_width [expr {$column_gap + 1.0}]
+# Rows in the gap between the columns are dropped: that gap only carries wires. The row
+# beside each pin edge goes too, within the macro's width: its rail would stand 0.20 um from
+# the macro's Metal1 obstruction, which the wide-metal rule keeps 0.60 um away.
+set rail_cut [expr {$rail_macro_spacing + $rail_width / 2}]
+cut_rows -halo_width_x $macro_halo -halo_width_y $rail_cut -row_min_width [expr {$column_gap + 1.0}]
 
 save_stage macros

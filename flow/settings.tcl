@@ -34,6 +34,7 @@ set column_gap 30.0
 set channel_height 70.0                  ;# rounded to whole rows
 set pair_gap 10.0
 set macro_halo 4.0
+set rail_macro_spacing 0.6               ;# Metal1 to a wide obstruction
 
 # PINS
 set pin_hor_layer Metal3
@@ -376,13 +377,23 @@ set clock_root_buffer sg13g2_buf_16
 set clock_gate_cell sg13g2_slgcp_1
 set leaf_size 8                          ;# the library's fanout limit
 set mouth_leaf_size 6                    ;# free slots for the ECO's flops
+# Clock gates whose leaves take the blanking ECO's flops, with the free slots kept for them
+set eco_leaf_slots {
+  u_cfg_port.u_hold_gate.u_cell       10
+  u_regs.u_rdata_gate.u_cell          12
+  u_read_sequencer.u_info_gate.u_cell 12
+}
 set leaf_diameter 100.0
-set clock_buffer_distance 600.0
+set clock_buffer_distance 1000.0          ;# fewer, stronger stages: least insertion delay in trials
+set clock_max_skew 0.2                   ;# the tree's own, with the builder's reserve for routing
+set gate_group_span 150.0                ;# um, widest group of registers behind one clock gate
+set channel_clock_buffer sg13g2_buf_8
 set macro_lead 0.8                       ;# ns at the slow corner, from the specification
 set macro_lead_tolerance 0.1
 set macro_trunk_spacing 400.0
 set macro_clock_buffer sg13g2_buf_16
-set macro_delay_buffer sg13g2_buf_4
+set macro_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_lead_routing 0.08               ;# ns that the routed lead lost against the tree's estimate
 set macro_delay_limit 20
 
 # TIMING REPAIR
@@ -463,6 +474,45 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
+}
+
+# Nets below a clock gate's output, through repeaters, that drive register or macro clock pins.
+proc gate_leaves {gate} {
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} {
+    error "no clock gate $gate"
+  }
+  set leaves {}
+  set todo [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[llength [clock_sinks $net]]} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_clock_repeater $load]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend todo [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Loads on a net beside its driver.
+proc net_fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc mouth_box {} {

@@ -5,6 +5,13 @@ set max_insertion 3.0                    ;# ns at the slow corner
 set min_lead(slow) 0.69                  ;# hold into the macros at each corner
 set min_lead(fast) 0.29
 set max_lead_slow [expr {$macro_lead + $macro_lead_tolerance}]
+set eco_room_margin 20.0                 ;# um around the leaves' registers
+set eco_room_per_flop 100.0             ;# um2 for a scan flop and its gate, with room to legalize
+set eco_timing_room 0.4                  ;# ns, one gate and its wire at the slow corner
+set eco_endpoints {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.nd_code*/D}
+# On the ECO's layout the reserved slots and room are taken, and the leaves must only stay
+# within the fanout limit.
+set eco_applied [expr {[info exists ::env(ECO_APPLIED)] && $::env(ECO_APPLIED)}]
 set failures 0
 
 proc verdict {ok message} {
@@ -68,8 +75,120 @@ foreach net [clock_network clk] {
   }
 }
 verdict [expr {$largest <= $leaf_size}] "largest clk leaf $largest sinks (at most $leaf_size)"
-verdict [expr {$largest_mouth <= $mouth_leaf_size}] \
-  "largest clk leaf in the mouth region $largest_mouth sinks (at most $mouth_leaf_size)"
+set mouth_limit [expr {$eco_applied ? $leaf_size : $mouth_leaf_size}]
+verdict [expr {$largest_mouth <= $mouth_limit}] \
+  "largest clk leaf in the mouth region $largest_mouth sinks (at most $mouth_limit)"
+
+# Row area inside a box, and the part of it in gaps between cells (fill aside) that are at
+# least one scan flop wide.
+proc free_area {box} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_flop]
+  set flop_width [expr {double([$master getWidth]) / [$block getDbUnitsPerMicron]}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] u0 v0 u1 v1
+    if {$u1 > $x0 && $u0 < $x1 && $v1 > $y0 && $v0 < $y1} {
+      lappend cells [list $u0 $v0 $u1 $v1]
+    }
+  }
+  set total 0.0
+  set free 0.0
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] u0 v0 u1 v1
+    set left [expr {max($x0, $u0)}]
+    set right [expr {min($x1, $u1)}]
+    if {$right <= $left || $v1 <= $y0 || $v0 >= $y1} {
+      continue
+    }
+    set height [expr {$v1 - $v0}]
+    set total [expr {$total + ($right - $left) * $height}]
+    set taken {}
+    foreach cell $cells {
+      lassign $cell c0 d0 c1 d1
+      if {$d1 > $v0 && $d0 < $v1 && $c1 > $left && $c0 < $right} {
+        lappend taken [list $c0 $c1]
+      }
+    }
+    set edge $left
+    foreach span [lsort -real -index 0 $taken] {
+      lassign $span c0 c1
+      if {$c0 - $edge >= $flop_width} {
+        set free [expr {$free + ($c0 - $edge) * $height}]
+      }
+      set edge [expr {max($edge, $c1)}]
+    }
+    if {$right - $edge >= $flop_width} {
+      set free [expr {$free + ($right - $edge) * $height}]
+    }
+  }
+  return [list $free $total]
+}
+
+# ECO LEAVES
+# Free slots on the leaves that the blanking ECO's flops will join, and free room beside them.
+foreach {gate slots} $eco_leaf_slots {
+  set free 0
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  set listing {}
+  set most 0
+  foreach net [gate_leaves $gate] {
+    set fanout [net_fanout $net]
+    set most [expr {max($most, $fanout)}]
+    set free [expr {$free + max(0, $leaf_size - $fanout)}]
+    lappend listing "[$net getName]:$fanout"
+    foreach sink [clock_sinks $net] {
+      lassign [iterm_location $sink] x y
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+  }
+  puts "  leaves and fanouts: $listing"
+  if {$eco_applied} {
+    verdict [expr {[llength $listing] > 0 && $most <= $leaf_size}] \
+      "below $gate leaves of at most $most sinks (at most $leaf_size), $free free slots left"
+    continue
+  }
+  verdict [expr {$free >= $slots}] "below $gate $free free leaf slots (at least $slots)"
+  if {![llength $listing]} {
+    continue
+  }
+  set box [list [expr {$x0 - $eco_room_margin}] [expr {$y0 - $eco_room_margin}] \
+    [expr {$x1 + $eco_room_margin}] [expr {$y1 + $eco_room_margin}]]
+  lassign [free_area $box] free_area total_area
+  set room [expr {$slots * $eco_room_per_flop}]
+  verdict [expr {$free_area >= $room}] [format \
+    "room for flops within %.0f um of those leaves' registers %.0f of %.0f um2 (at least %.0f)" \
+    $eco_room_margin $free_area $total_area $room]
+}
+
+# ECO TIMING ROOM
+# The blanking gate goes in ahead of the last select tag of the merge, the field loads like
+# nd_code and joins the read-back ahead of rdata_hold, so those endpoints keep room for a gate.
+foreach pattern [expr {$eco_applied ? {} : $eco_endpoints}] {
+  set worst 1e9
+  set count 0
+  foreach pin [get_pins -quiet $pattern] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+    incr count
+  }
+  verdict [expr {$count > 0 && $worst >= $eco_timing_room}] [format \
+    "setup slack at %s: %.3f ns over %d pins (at least %.2f)" $pattern $worst $count $eco_timing_room]
+}
 
 # SKEW AND INSERTION
 foreach clock {clk cfg_clk} {

@@ -75,3 +75,9 @@ max = 32.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 93
+
+# Outline fixed at RTL freeze: standard cells with scan flops and the twelve
+# macros at 62% of the core, die 2755.20 x 1527.12 um (1.804:1).
+[[goal]]
+figure = "die_area_um2"
+max = 4207600
