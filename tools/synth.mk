@@ -56,3 +56,29 @@ equiv: $(EQUIV_NETLIST)
 	    "log_file: 'equiv/eqcheck.log'" \
 	    > $(EQUIV_JOB)
 	cd $(realpath $(SYNTH_DIR)) && eqcheck --config equiv.yaml
+
+# ECO REVISION
+# The patched RTL is synthesized with the same script, so that the ECO's hand-made flops can take
+# the names that synthesis gives them and the equivalence check can pair them.
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/vdu.v
+ECO_SYNTH_RTL = $(sort $(wildcard build/eco/rtl/*.sv))
+
+.PHONY: eco-synth eco-equiv
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.stamp: build/eco/rtl.done FORCE
+	$(call stamp,$(ECO_SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk,)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_RTL_DIR=build/eco/rtl SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) gatesyn tools/synth.tcl \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
+# The ECO's final netlist against the patched RTL, as the base's against its own.
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(MAKE) equiv SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_SYNTH_RTL)" \
+	  EQUIV_NETLIST=$(or $(ECO_EQUIV_NETLIST),build/eco/layout/final.v)

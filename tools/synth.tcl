@@ -1,4 +1,6 @@
-set out_dir build/synth
+# The ECO revision synthesizes its patched copy of the RTL into a folder of its own.
+set rtl_dir [expr {[info exists ::env(SYNTH_RTL_DIR)] ? $::env(SYNTH_RTL_DIR) : "rtl"}]
+set out_dir [expr {[info exists ::env(SYNTH_OUT_DIR)] ? $::env(SYNTH_OUT_DIR) : "build/synth"}]
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_lib $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -31,7 +33,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top vdu -parameter LANES=4 [lsort [glob rtl/*.sv]]
+read_rtl -top vdu -parameter LANES=4 [lsort [glob $rtl_dir/*.sv]]
 link_design vdu
 
 # An always-enabled clock gate would otherwise be replaced by a wire.
