@@ -8,20 +8,21 @@ lanes=${LANES:-4}
 simulator=${SIMULATOR:-poppy}
 period=${PERIOD_NS:-6.666}
 threads=${THREADS:-2}
+design=${DESIGN:-design.json}
 
-# runs as design.json lists them, named by their +test value
+# runs as the design description lists them, named by their +test value
 declare -A plusargs=()
 order=()
 while IFS=$'\t' read -r name args; do
   plusargs[$name]=$args
   order+=("$name")
 done < <(python3 -c '
-import json, re
-for args in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, re, sys
+for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(re.search(r"\+test=(\S+)", args).group(1) + "\t" + args)
-')
+' "$design")
 if [ ${#order[@]} -eq 0 ]; then
-  echo "no bench runs found in design.json" >&2
+  echo "no bench runs found in $design" >&2
   exit 2
 fi
 
@@ -29,20 +30,22 @@ runs=("$@")
 [ ${#runs[@]} -eq 0 ] && runs=("${order[@]}")
 for run in "${runs[@]}"; do
   if [ -z "${plusargs[$run]+set}" ]; then
-    echo "unknown run: $run (runs: ${order[*]}; settings: LANES, SIMULATOR=poppy|verilator, PERIOD_NS, THREADS)" >&2
+    echo "unknown run: $run (runs: ${order[*]}; settings: LANES, SIMULATOR=poppy|verilator, PERIOD_NS, THREADS, DESIGN)" >&2
     exit 2
   fi
 done
 
 build=build/tb/lanes$lanes-$simulator
+[ "$design" != design.json ] && build=build/tb/$(basename "$(dirname "$design")")-lanes$lanes-$simulator
 mkdir -p "$build"
 
 # RTL FILE LIST
 rtl=()
-if [ -f design.json ]; then
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ -f "$design" ]; then
+  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 fi
 [ ${#rtl[@]} -eq 0 ] && rtl=(rtl/*.sv)
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -69,7 +72,7 @@ EOF
   verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps "${defines[@]}" --top-module vdu_tb --Mdir "$build/obj" -o vdu_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$build/sg13g2_slgcp_1.v" "${rtl[@]}" tb/vdu_tb.sv > "$build/build.log" 2>&1 \
+    "$build/sg13g2_slgcp_1.v" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 \
     || { tail -30 "$build/build.log"; echo "build failed, see $build/build.log" >&2; exit 1; }
 fi
 
@@ -77,7 +80,7 @@ if [ "$simulator" = poppy ]; then
   {
     printf '%s\n' "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
     printf '%s\n' "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-    printf '%s\n' "${rtl[@]}" tb/vdu_tb.sv
+    printf '%s\n' "${rtl[@]}" "${bench[@]}"
   } > "$build/files.f"
 fi
 
