@@ -126,10 +126,18 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
 # SIGN-OFF
-# The whole sign-off on the routed design, then our own checks; a failure is the next work.
-signoff: gds
-	signoff run signoff/vdu.toml -j 12
-	$(MAKE) check-clock check-clock-fails check-route scan-shift x-check
+# The whole sign-off of each revision, one after the other, each followed by our own checks.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+
+signoff: gds eco-gds
+	@status=0; \
+	signoff run signoff/vdu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-clock check-clock-fails check-route scan-shift x-check || status=1; \
+	signoff run signoff/vdu.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	if [ $$status != 0 ]; then echo "make signoff: a step above failed"; fi; exit $$status
 
 ci: function docs place check-slack check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
 	x-check x-check-fails early gds check-route equiv-routed
@@ -177,10 +185,154 @@ check_clock = CHECK_DEF=$(1) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_TH
 check-clock: $(LAYOUT_DIR)/final.odb
 	$(call check_clock,$(LAYOUT_DIR)/final.def)
 
-# The placed DEF has no tree, so the macros have no lead and the check must fail.
+# The placed DEF has no tree, so the macros have no lead, and each clock gate drives all its
+# registers, which leaves no free slot for the ECO's flops: the check must fail on both.
 check-clock-fails: $(LAYOUT_DIR)/detail_place.odb
 	@mkdir -p $(CHECK_DIR)
 	@if $(call check_clock,$(LAYOUT_DIR)/detail_place.def) > $(CHECK_DIR)/clock_placed.log 2>&1; then \
 	  echo "the clock check passed the placed layout, which has no tree"; exit 1; fi
 	@grep "^FAIL" $(CHECK_DIR)/clock_placed.log
+	@grep -q "^FAIL macro lead" $(CHECK_DIR)/clock_placed.log
+	@grep -q "^FAIL below u_cfg_port.u_hold_gate.u_cell" $(CHECK_DIR)/clock_placed.log
 	@echo "the clock check failed on the placed layout, as it must"
+
+# ECO REVISION
+# The blanking ECO's RTL is a patched copy of the frozen RTL. A hunk that needs an offset or fuzz
+# means that the base has moved under the patch, so it fails like a rejected one.
+.PHONY: eco-rtl
+
+ECO_DIR := build/eco
+ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv))
+
+$(ECO_DIR)/rtl.stamp: FORCE
+	$(call stamp,$(ECO_BASE_RTL) eco/blanking.patch,)
+
+$(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.stamp
+	rm -rf $(ECO_DIR)/rtl $@
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(ECO_BASE_RTL) $(ECO_DIR)/rtl/
+	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_DIR) \
+	  -i $(CURDIR)/eco/blanking.patch > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+	@if grep -i "offset\|fuzz" $(ECO_DIR)/patch.log; then exit 1; fi
+	touch $@
+
+eco-rtl: $(ECO_DIR)/rtl.done
+
+# ECO LAYOUT
+# The ECO stage patches the routed base. It reruns when the base's stamp or the content of its
+# script, settings, constraints or the patched RTL's netlist changes.
+.PHONY: eco eco-gds eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv-routed eco-checks
+
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
+$(ECO_LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/finish.stamp $(ECO_SYNTH_DIR)/synth.stamp FORCE
+	$(call stamp,$(FLOW_SETTINGS) flow/eco.tcl tools/layout.mk $(SDC_FILES) $(ECO_SYNTH_NETLIST),$(LAYOUT_DIR)/finish.stamp)
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/eco.stamp | $(LAYOUT_DIR)/final.odb $(ECO_SYNTH_NETLIST)
+	$(call run_eco_stage)
+	@cat $(ECO_LAYOUT_DIR)/eco_cells.rpt
+
+eco: $(ECO_LAYOUT_DIR)/final.odb
+
+$(ECO_LAYOUT_DIR)/vdu.gds: $(ECO_LAYOUT_DIR)/final.odb scripts/gds.py
+	klayout -b -r scripts/gds.py -rd def=$(ECO_LAYOUT_DIR)/final.def -rd out=$@ \
+	  > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/power.toml: $(ECO_LAYOUT_DIR)/final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(ECO_LAYOUT_DIR)/final.def $@
+
+eco-gds: $(ECO_LAYOUT_DIR)/vdu.gds $(ECO_LAYOUT_DIR)/power.toml
+
+# The ECO's own checks: clock leaves within the limit, scan shift and four-state reset on its
+# netlist, and its netlist proved equal to the patched RTL.
+eco-check-clock: $(ECO_LAYOUT_DIR)/final.odb
+	ECO_APPLIED=1 CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
+
+eco-scan-shift: $(ECO_LAYOUT_DIR)/final.odb
+	$(MAKE) scan-shift PLACED_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_DIR=$(ECO_DIR)/scan
+
+eco-x-check: $(ECO_LAYOUT_DIR)/final.odb
+	$(MAKE) x-check-placed PLACED_NETLIST=$(ECO_LAYOUT_DIR)/final.v XCHECK_DIR=$(ECO_DIR)/xcheck
+
+eco-equiv-routed: $(ECO_LAYOUT_DIR)/final.odb
+	$(MAKE) eco-equiv ECO_EQUIV_NETLIST=$(ECO_LAYOUT_DIR)/final.v
+
+eco-check-route: $(ECO_LAYOUT_DIR)/final.odb
+	python3 scripts/check_router.py $(ECO_LAYOUT_DIR)/eco_route_drc.rpt signoff/pending
+
+eco-checks: eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv-routed
+
+# HAND-OFF VIEWS
+# The views of one revision from its finished layout, as in 'make views VARIANT=eco'. They are
+# rebuilt when the layout, the view scripts or the constraints change, and never start the
+# layout itself.
+.PHONY: views check-views check-views-fails
+
+VARIANT ?= base
+VIEWS_LAYOUT_DIR_base = $(LAYOUT_DIR)
+VIEWS_LAYOUT_DIR_eco = $(ECO_DIR)/layout
+VIEWS_LAYOUT_DIR ?= $(VIEWS_LAYOUT_DIR_$(VARIANT))
+VIEWS_DIR := build/views/$(VARIANT)
+VIEWS_BROKEN_DIR := build/views/$(VARIANT)-broken
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_SOURCE = $(addprefix $(VIEWS_LAYOUT_DIR)/,final.odb final.def final.v vdu.gds)
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/vdu_func.sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/vdu,.gds .lef .v $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
+	$(VIEWS_MODES:%=_%.sdc))
+
+$(VIEWS_DIR)/views.stamp: FORCE
+	@test -n "$(VIEWS_LAYOUT_DIR)" || { echo "VARIANT is base or eco, or give VIEWS_LAYOUT_DIR"; exit 1; }
+	@for file in $(VIEWS_SOURCE); do \
+	  test -f $$file || { echo "$$file is missing: finish the $(VARIANT) layout first"; exit 1; }; done
+	$(call stamp,$(VIEWS_SOURCE) $(FLOW_SETTINGS) $(wildcard flow/views_*.tcl) tools/layout.mk \
+	  $(wildcard constraints/*.sdc),)
+
+$(VIEWS_DIR)/vdu.gds: $(VIEWS_DIR)/views.stamp
+	cp $(VIEWS_LAYOUT_DIR)/vdu.gds $@
+
+$(VIEWS_DIR)/vdu.lef $(VIEWS_DIR)/vdu.v &: $(VIEWS_DIR)/views.stamp
+	$(call run_views_session,views_abstract,,abstract)
+
+# The timing models' constraints are the committed ones without set_driving_cell.
+$(VIEWS_MODEL_SDC): $(VIEWS_DIR)/views.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in constraints/*.sdc; do \
+	  grep -v "^[[:space:]]*set_driving_cell" $$file > $(@D)/$$(basename $$file) || exit 1; done
+	! grep -n "set_driving_cell" $(@D)/*.sdc
+
+$(VIEWS_DIR)/vdu_%.lib $(VIEWS_DIR)/vdu_%.spef: $(VIEWS_MODEL_SDC)
+	$(call run_views_session,views_corner,VIEWS_CORNER=$*,corner_$*)
+
+$(VIEWS_DIR)/vdu_%.sdc: $(VIEWS_DIR)/vdu_slow.spef $(VIEWS_DIR)/vdu_fast.spef
+	$(call run_views_session,views_sdc,VIEWS_MODE=$*,sdc_$*)
+
+views: $(VIEWS)
+
+# VIEWS CHECK
+# The views read back against the DEF and the netlist, then each mode's SDC on the netlist.
+check_views = taskset -c $(LAYOUT_CPUS) python3 scripts/check_views.py check $(1) $(VIEWS_LAYOUT_DIR)
+check_views_sdc = VIEWS_DIR=$(1) VIEWS_MODE=$(2) LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	taskset -c $(LAYOUT_CPUS) $(OPENROAD) -no_init -exit scripts/check_views.tcl
+
+check-views: $(VIEWS)
+	$(call check_views,$(VIEWS_DIR))
+	for mode in $(VIEWS_MODES); do $(call check_views_sdc,$(VIEWS_DIR),$$mode) || exit 1; done
+
+# A copy without the LEF pin det_valid, without the fast model's arcs of res_valid and with a
+# port in the shift SDC renamed must fail.
+check-views-fails: $(VIEWS)
+	rm -rf $(VIEWS_BROKEN_DIR)
+	python3 scripts/check_views.py broken $(VIEWS_DIR) $(VIEWS_BROKEN_DIR)
+	@if $(call check_views,$(VIEWS_BROKEN_DIR)) > $(VIEWS_BROKEN_DIR)/check.log 2>&1; then \
+	  echo "the views check passed views without a pin and an arc"; exit 1; fi
+	@grep "^FAIL" $(VIEWS_BROKEN_DIR)/check.log
+	@grep -q "^FAIL lef: no pin det_valid$$" $(VIEWS_BROKEN_DIR)/check.log
+	@grep -q "^FAIL lib fast: res_valid has no clock-to-output arc" $(VIEWS_BROKEN_DIR)/check.log
+	@if $(call check_views_sdc,$(VIEWS_BROKEN_DIR),shift) > $(VIEWS_BROKEN_DIR)/check_shift.log 2>&1; then \
+	  echo "the SDC check passed a shift SDC with an unknown port"; exit 1; fi
+	@grep "^FAIL" $(VIEWS_BROKEN_DIR)/check_shift.log
+	@grep -q "^FAIL shift: vdu_shift.sdc reads without a message: .*det_first_x" $(VIEWS_BROKEN_DIR)/check_shift.log
+	@echo "the views check failed on the missing pin and arc and on the unknown port, as it must"

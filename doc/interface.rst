@@ -257,6 +257,11 @@ Register map
 Registers are 32 bits at byte addresses. Any address not listed, unaligned
 ones included, reads 0 and ignores writes. Bits not listed read 0.
 
+The unit is delivered in two revisions, which software tells apart by the
+revision field of VERSION. The ECO revision (0x02) adds CHANNEL_BLANK and is
+otherwise the same as the base revision (0x01). In the base revision 0x0014
+is not mapped, so it reads 0 and ignores writes.
+
 .. list-table::
    :header-rows: 1
    :widths: 9 15 15 13 48
@@ -269,8 +274,10 @@ ones included, reads 0 and ignores writes. Bits not listed read 0.
    * - 0x0000
      - VERSION
      - RO
-     - 0x5644_0104 (0x5644_0102 at two lanes)
-     - [31:16] 0x5644, [15:8] revision 0x01, [7:0] LANES
+     - 0x5644_0104, ECO revision 0x5644_0204 (0x5644_0102 and 0x5644_0202
+       at two lanes)
+     - [31:16] 0x5644, [15:8] revision (0x01 base, 0x02 ECO revision),
+       [7:0] LANES
    * - 0x0004
      - CONFIG
      - RW
@@ -292,14 +299,31 @@ ones included, reads 0 and ignores writes. Bits not listed read 0.
      - 0
      - [15:0] detections dropped by an early header, saturating at 0xFFFF
    * - 0x0014
-     - reserved
-     - RO
+     - CHANNEL_BLANK
+     - RW, ECO revision only
      - 0
-     - reads 0 in this revision (receive-channel blanking in the ECO
-       revision)
+     - [11:0] BLANK, bit ``c`` blanks virtual channel ``c``
 
 A write to a counter clears it whatever the write data. The main reset returns
 every register to its reset value. The port reset alone changes no register.
+
+Channel blanking
+----------------
+
+In the ECO revision a receive channel that the front-end monitor reports
+failed can be taken out of the angle spectrum. A set bit ``c`` of BLANK makes
+the unit process a detection as if I and Q of virtual channel ``c`` were both
+0. The channel numbering is that of the channel beats, so bit 0 is I and Q in
+bits [31:0] of the first channel beat. The beats are stored as sent, and only
+the processing sees the zeros. The result is the reference model's result for
+the detection with those channels zeroed. With every channel blanked, the
+result carries the range bin, ``u`` of fold 0 (``k mod N_d``), and 0 in b, PM,
+MM and E.
+
+Each detection is processed with one mask, the value of CHANNEL_BLANK at the
+``clk`` edge where its first pass starts, and at two lanes the second pass
+uses the same mask. Section CHANNEL_BLANK write and detections gives how a
+write meets the detections in the unit. Bits [31:12] read 0 and ignore writes.
 
 
 Where requests meet
@@ -315,6 +339,50 @@ it. A header accepted at that same edge still takes the old code. At the ports,
 headers accepted before ``cfg_req`` rises take the old code, headers accepted
 after ``cfg_ack`` is seen at 1 take the new one, and for a header in between
 the order is free.
+
+CHANNEL_BLANK write and detections
+----------------------------------
+
+A detection takes its mask when its first pass starts, not at its header as
+it takes ND_CODE. The first pass starts one ``clk`` edge after the edge that
+accepts the last channel beat at the earliest, and later while earlier
+detections are queued or the egress FIFO lacks room. A CHANNEL_BLANK write
+served by the main domain meets detections as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - detection
+     - mask used, for every pass
+   * - first pass started before the serving edge (being processed, or
+       with its result in the egress FIFO or sent)
+     - old value
+   * - first pass starts at the serving edge
+     - old value
+   * - first pass starts after the serving edge, including every detection
+       still queued, whenever its header was accepted
+     - new value
+   * - two lanes, first pass before the serving edge and second pass after
+     - old value
+
+At the ports, a detection whose result was transferred before ``cfg_req``
+rose used the old value, and a detection whose last channel beat is accepted
+after ``cfg_ack`` is seen at 1 uses the new value. For the detections in
+between the order is free, but a bench can fix it with backpressure. While
+``res_ready`` is low and STATUS shows four egress FIFO entries, no first pass
+starts. A write whose access, from the rise of ``cfg_req`` to ``cfg_ack`` at
+1, lies wholly in that state therefore applies to every
+detection that STATUS counts in the queue occupancy and to none of the four
+results in the FIFO.
+
+Only one register access is in progress at a time, so two writes, or a read
+and a write, never meet. A read served after a write returns the new value
+even while a detection with the old mask is being processed. A main reset
+loses every queued and running detection with its mask, and the first
+detection after it uses 0 unless a write is served first. An access to
+CHANNEL_BLANK across a reset ends as section Register access across a reset
+lists for every register.
 
 Counter clear and a counted event
 ---------------------------------
@@ -379,6 +447,13 @@ In every case the requester sees at most one ``cfg_ack`` pulse per request.
      - any phase
      - The access is abandoned and every register returns to its reset value.
        The first access after both resets end is served normally.
+
+An access is abandoned only if the requester lowers ``cfg_req`` while
+``cfg_rst_n`` is low. The port samples ``cfg_req`` as a level, so a request
+that is still high when ``cfg_rst_n`` is released is taken as a new access.
+It is served once, after both domains are out of reset, with the address and
+data on the port at that time, and it is acknowledged normally. A write held
+through both resets therefore takes effect after them.
 
 An access started in the first ``cfg_clk`` cycle after either reset ends is
 served normally. The reset lengths are given in *VDU specification*, section

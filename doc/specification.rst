@@ -594,3 +594,217 @@ chains are stitched after synthesis. Until then the RTL has ``scan_in``
 unused and ``scan_out`` tied low. In shift mode both clocks run at 50 MHz,
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
 clock gate.
+
+
+Functional ECO
+==============
+
+After netlist freeze the customer asked for receive-channel blanking. A
+channel that the front-end monitor reports failed is forced to zero ahead of
+the rotators, so it drops out of the angle spectrum instead of corrupting it.
+The change awaits the customer's functional-safety approval, so we deliver
+two revisions. The base revision has no blanking and reads revision 0x01 in
+VERSION, and the ECO revision has it and reads 0x02.
+
+The base RTL and its flow stay as they are, and ``make`` still builds the base
+database from them. The ECO revision's RTL changes are kept as a patch that
+``make eco-rtl`` applies to a copy of the RTL. Its layout is an ECO script on
+the routed base database, which is proved equivalent to the patched RTL with
+``scan_en`` held at 0 and signed off against the same targets with a sign-off
+configuration of its own. Macros, pins, power grid and clock tree are frozen.
+The ECO may add or move at most 250 cells, and its flops must join existing
+clock leaves and scan chains.
+
+Function and register
+---------------------
+
+CHANNEL_BLANK at 0x0014 holds one bit per virtual channel in bits 11:0. Bit
+``c`` belongs to channel ``c``, the channel that SRAM ``c`` holds and that
+slot cycle ``c`` reads. A set bit forces I and Q of that channel to zero at the
+merged read-stream register. From there on the lanes see an ordinary zero
+sample, as they do for positions 12 to 31, so rotator, FFT, peak tracker and
+fold selection are unchanged, and the reference model simply zeroes the
+blanked channels before rotation. The field resets to 0 with the main reset,
+so the ECO revision behaves as the base after reset. The port reset alone
+leaves it. Its behaviour at the ports is specified in *VDU interface*,
+sections Channel blanking and CHANNEL_BLANK write and detections.
+
+No register is added to the stream, so throughput and the latency budget are
+the same as in the base revision.
+
+One mask per detection
+----------------------
+
+The sequencer copies the field into ``slot_blank`` at the edge that starts a
+detection's first pass, with the same enable that loads ``slot_range``,
+``slot_k`` and ``slot_nd_code`` (``start & ~next_pass``). Every pass of the
+detection uses that copy. We need one mask for the whole detection for two
+reasons:
+
+- A mask that changed inside a slot would blank a channel for part of one
+  spectrum.
+- At two lanes, a mask that changed between the passes would compare folds 0
+  and 1 with folds 2 and 3 over different channels, and the margin would
+  mean nothing.
+
+ND_CODE is taken at the header, because it describes the frame the
+detection came from (*VDU design review*, case R2-2). The mask is taken at the
+first pass instead, because a copy with each queue entry would cost 3,072
+flops, far beyond the ECO's 250 cells. A write therefore reaches the
+detections already queued, up to 256 of them or about 55 µs of work at four
+lanes, and software that blanks a channel for a frame writes the field before
+that frame's first detection starts. A write served at the same edge as a
+first pass start leaves that detection with the old mask.
+
+The copy changes only at a first pass start. The last channel of the slot
+before has passed the merge at slot cycle 14, at least 17 cycles earlier, so
+the copy never changes under a slot. ``slot_blank`` has no reset, like
+``slot_range`` and ``slot_k`` beside it. A main reset loses every detection
+that could use it, and the next first pass loads it from the cleared field.
+
+RTL changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - change
+   * - ``vdu_regs``
+     - Field ``blank_mask[11:0]``, clocked by ``rdata_gclk`` (the output of
+       ``u_rdata_gate``) with an asynchronous reset by ``rst_n``. It loads
+       ``hold_wdata[11:0]`` at an edge that serves a write to 0x0014. The read
+       data mux returns the field at 0x0014, and VERSION's revision is 0x02.
+   * - ``vdu_read_sequencer``
+     - Input ``blank_mask``, output ``slot_blank[11:0]``, loaded in the
+       ``info_gclk`` block.
+   * - ``vdu_channel_store``
+     - Input ``slot_blank``. The last select tag loads
+       ``tag_b_select[c] & ~slot_blank[c]``, so a blanked channel is never
+       selected and adds zero to ``merged_data``.
+   * - ``vdu``
+     - Wiring of ``blank_mask`` and ``slot_blank``.
+   * - ``vdu_cfg_port``
+     - None. ``hold_wdata`` is already 32 bits, and synthesis keeps bits 11:2
+       once they are read.
+
+The gate acts on the select and not on the capture data, so the late path
+from the macro's DOUT through the capture flop is left as it is. It sits ahead
+of ``tag_c_select`` and not behind it, because the path from ``tag_c_select``
+into ``merged_data`` has the least setup slack of the merge (+0.071 ns in the
+routed base), while ``tag_c_select`` itself has more than 5 ns. The mask does
+not change while a slot's selects pass ``tag_b``, so both places give the same
+stream.
+
+Added cells
+-----------
+
+The estimate below counts the cells the ECO adds. Cells moved to make room
+count against the same limit of 250.
+
+===================================================  ==========
+kind                                                 cells
+===================================================  ==========
+scan flops of ``hold_wdata``, field, ``slot_blank``  34
+field write mux                                      12
+address decode of 0x0014 and write enable            4
+read-back of the field into the read data mux        12 to 24
+revision bits of VERSION                             2
+select gates in the merge                            12
+input buffers of ``cfg_wdata[11:2]``                 10
+**logic total**                                      86 to 98
+hold buffers on the new short paths (reserve)        40
+cells moved for room (reserve)                       40
+**total**                                            at most 178
+===================================================  ==========
+
+Clock leaves
+------------
+
+The layout keeps free slots for exactly these flops on the leaves below their
+clock gates. The counts are taken from the routed base netlist, with a limit
+of eight sinks per leaf.
+
+=====================  =====  ===========  ================================  ======  =====  ====
+flops                  count  clock        clock gate                        leaves  sinks  free
+=====================  =====  ===========  ================================  ======  =====  ====
+``hold_wdata[11:2]``   10     ``cfg_clk``  ``u_cfg_port.u_hold_gate``        4       19     13
+``blank_mask[11:0]``   12     ``clk``      ``u_regs.u_rdata_gate``           8       32     32
+``slot_blank[11:0]``   12     ``clk``      ``u_read_sequencer.u_info_gate``  4       20     12
+=====================  =====  ===========  ================================  ======  =====  ====
+
+The sequencer's leaves have no slot to spare. ``slot_blank`` fills all four
+of them to eight sinks (4, 3, 3 and 2 new flops), so the ECO assigns its flops
+to leaves by free slots first and by distance second.
+
+Layout patch
+------------
+
+No tool computes the functional patch, so the ECO stage edits the routed base
+database by hand, in the order below, and the equivalence check proves the
+result equal to the synthesized patched RTL. Cells are found by the register
+names that the base netlist keeps, and each new flop is an
+``sg13g2_sdfrbp_1`` that takes the name synthesis gives the same register in
+the patched RTL, so that the check pairs them. The field's write enable is
+``hold_we`` and the 0x0014 hit alone, as in the RTL, since the rdata gate's
+clock already carries ``serve``.
+
+#. Fill is removed.
+#. ``hold_wdata[11:2]`` get scan flops on the holding clock's leaves, with
+   ``D`` from an input buffer on each ``cfg_wdata`` port and ``RESET_B``
+   tied high like the other holding flops.
+#. One decode of ``hold_addr`` gives the hits on 0x0000 and 0x0014. With
+   ``hold_we`` and the rdata gate's enable (``serve``) it gives the field's
+   write enable, and with ``~hold_we`` the read select.
+#. The field gets scan flops on the rdata gate's leaves, each behind a
+   ``mux2`` that holds it, with the main reset on ``RESET_B``.
+#. Each of ``rdata_hold[11:0]`` gets an ``a21o`` ahead of its ``D`` that adds
+   the field bit on a read of 0x0014. Bits 8 and 9 get a gate each that moves
+   VERSION's revision from 0x01 to 0x02.
+#. ``slot_blank`` gets scan flops on the info gate's leaves, with ``D`` from
+   the field.
+#. Each ``tag_c_select[c]`` flop takes ``D`` from a ``nor2b`` of
+   ``slot_blank[c]`` and ``tag_b_select[c]``.
+#. New flops are stitched into their chains, new and moved cells are
+   legalized with every other cell locked, the changed nets are routed
+   incrementally, and fill and GDS follow.
+
+Scan
+----
+
+Every new flop is a scan flop and is stitched into an existing chain of its
+own clock, next to the nearest flop of that chain. It takes its scan input
+from that flop, and the flop's old successor takes its scan input from the new
+one. ``hold_wdata[11:2]`` join the ``cfg_clk`` chain, and the field and
+``slot_blank`` join the ``clk`` chains that pass ``rdata_hold`` and the
+sequencer's slot flops. The chain count and the scan ports stay as they are.
+The ``cfg_clk`` chain grows by 10 flops and the ``clk`` chains by 24 in all.
+The scan shift check traces the chains from the netlist, so it runs on the
+new lengths unchanged.
+
+Timing room
+-----------
+
+The ECO adds these paths, and the routed base keeps room for them. The
+figures below are the flow's, on the routed base and on the ECO's layout
+(route-2 and eco-1 in runs/), in functional mode at the slow corner for setup
+and the fast corner for hold.
+
+=====================================  ====================  ====================
+endpoint                               base                  ECO
+=====================================  ====================  ====================
+``hold_wdata`` (from ``cfg_wdata``)    +9.080 / +0.114 ns    +8.866 / +0.065 ns
+``tag_c_select`` (select gate)         +5.725 / +0.132 ns    +4.959 / +0.177 ns
+``rdata_hold`` (read-back)             +1.220 / +0.264 ns    +0.419 / +0.283 ns
+``blank_mask`` (field write)           (new)                 +3.356 / +0.334 ns
+``slot_blank`` (field to slot copy)    (new)                 +4.955 / +0.182 ns
+=====================================  ====================  ====================
+
+The read-back costs most, because the decode of 0x0014 and the ``a21o`` add
+about 0.8 ns to the read data path from ``hold_addr``. The routed clock check
+requires at least 0.4 ns of setup slack at ``tag_c_select``, ``rdata_hold``
+and ``nd_code`` on the base, one gate and its wire. Filling the leaves below
+the three gates moves their mean insertion delay at the slow corner by
++0.009 ns (holding gate), +0.016 ns (rdata gate) and +0.033 ns (info gate),
+well inside the skew of the tree.

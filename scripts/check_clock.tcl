@@ -14,9 +14,32 @@ set eco_endpoints {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.n
 set eco_applied [expr {[info exists ::env(ECO_APPLIED)] && $::env(ECO_APPLIED)}]
 set failures 0
 
-proc verdict {ok message} {
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $message"
-  if {!$ok} {
+# A miss whose key stands in signoff/pending is open, not failed; a listed key under which
+# nothing misses fails, since its row must go.
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] && ![string match #* [lindex $line 0]]} {
+      lappend pending_keys [lindex $line 0]
+    }
+  }
+  close $file
+}
+set own_keys {clock_skew}
+set missed_keys {}
+set open_items 0
+
+proc verdict {ok message {key ""}} {
+  if {$ok} {
+    puts "PASS $message"
+  } elseif {$key ne "" && $key in $::pending_keys} {
+    puts "OPEN $message (listed as $key)"
+    lappend ::missed_keys $key
+    incr ::open_items
+  } else {
+    puts "FAIL $message"
     incr ::failures
   }
 }
@@ -226,7 +249,7 @@ foreach clock {clk cfg_clk} {
     }
     set skew [expr {$late - $early}]
     verdict [expr {$skew <= $max_skew}] [format "%s skew at %s %.3f ns (insertion %.3f to %.3f ns)" \
-      $clock $corner $skew $early $late]
+      $clock $corner $skew $early $late] clock_skew
     puts "  earliest $earliest, latest $latest"
     if {$clock eq "clk" && $corner eq "slow"} {
       verdict [expr {$late <= $max_insertion}] [format "clk insertion at slow %.3f ns (at most %.1f)" \
@@ -268,8 +291,17 @@ foreach corner {slow fast} {
   }
 }
 
+foreach key $own_keys {
+  if {$key in $pending_keys && $key ni $missed_keys} {
+    verdict 0 "$key stands in signoff/pending, but nothing misses under it"
+  }
+}
 if {$failures} {
   puts "$failures clock checks failed"
   exit 1
 }
-puts "All clock checks passed"
+if {$open_items} {
+  puts "All clock checks passed but $open_items open ones listed in signoff/pending"
+} else {
+  puts "All clock checks passed"
+}

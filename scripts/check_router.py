@@ -14,6 +14,8 @@ def main():
         for line in rows:
             if line.split() and line.split()[0] == "router_drc":
                 listed = True
+    if markers == 0 and listed:
+        sys.exit(f"FAIL router_drc: no marker, but the key stands in {pending}; remove its row")
     if markers == 0:
         print("PASS router_drc: no marker")
     elif listed:

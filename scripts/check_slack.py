@@ -26,6 +26,8 @@ def main():
     if not slacks:
         sys.exit(f"FAIL {report}: no 'worst slack' line")
     worst = min(slacks)
+    if worst >= 0.0 and key in pending_keys(pending):
+        sys.exit(f"FAIL {key}: worst slack {worst:.3f} ns, but the key stands in {pending}; remove its row")
     if worst >= 0.0:
         print(f"PASS {key}: worst slack {worst:.3f} ns")
         return

@@ -1,14 +1,9 @@
-include = ["signoff/vdu.limits.toml", "signoff/vdu.power.toml"]
+include = ["signoff/vdu.limits.toml", "signoff/vdu.power.toml", "signoff/vdu-$variant.toml"]
 name = "vdu-$variant"
-design = "design.json"
 
+# The base revision, or the blanking ECO on top of it (-D variant=eco).
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth/vdu.v"
-def = "build/layout/final.def"
-gds = "build/layout/vdu.gds"
 
 [[mode]]
 name = "func"
@@ -38,11 +33,6 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 # Over 10,000 cells a release leaves the deck's extra rules out as well.
 [decks]
 extra_rules = false
-
-# The feed points follow the TopMetal1 straps of the layout.
-[[rebuilt]]
-committed = "signoff/vdu.power.toml"
-built = "build/layout/power.toml"
 
 # CROSSINGS
 [[crossing]]
@@ -74,10 +64,4 @@ scheme = "qualified"
 from = ["u_regs.rdata_hold"]
 to = ["u_cfg_port.cfg_rdata"]
 reason = "held still while ack_level is high; the port loads cfg_rdata only when its synchronized ack_level is taken"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata"]
-reason = "the registers use write data bits 1:0 only; the other bits are reserved and ignored"
 

@@ -1,0 +1,104 @@
+{
+  "top": "vdu",
+  "files": [
+    "build/eco/rtl/vdu_cfg_port.sv",
+    "build/eco/rtl/vdu_channel_store.sv",
+    "build/eco/rtl/vdu_clock_gate.sv",
+    "build/eco/rtl/vdu_cmul.sv",
+    "build/eco/rtl/vdu_egress.sv",
+    "build/eco/rtl/vdu_fft32.sv",
+    "build/eco/rtl/vdu_fft_butterfly.sv",
+    "build/eco/rtl/vdu_fft_stage1.sv",
+    "build/eco/rtl/vdu_fft_stage2.sv",
+    "build/eco/rtl/vdu_fft_stage3.sv",
+    "build/eco/rtl/vdu_fft_twiddle16.sv",
+    "build/eco/rtl/vdu_fold_selector.sv",
+    "build/eco/rtl/vdu_header_queue.sv",
+    "build/eco/rtl/vdu_ingress.sv",
+    "build/eco/rtl/vdu_lane.sv",
+    "build/eco/rtl/vdu_peak_tracker.sv",
+    "build/eco/rtl/vdu_read_sequencer.sv",
+    "build/eco/rtl/vdu_regs.sv",
+    "build/eco/rtl/vdu_reset_sync.sv",
+    "build/eco/rtl/vdu_rotator.sv",
+    "build/eco/rtl/vdu_sine_rom.sv",
+    "build/eco/rtl/vdu_sram_256x32.sv",
+    "build/eco/rtl/vdu_sync.sv",
+    "build/eco/rtl/vdu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vdu_tb",
+    "files": [
+      "tb/vdu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=framing +seed=4",
+      "+test=reset_main +seed=5",
+      "+test=regs +seed=6",
+      "+test=reset_cfg +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=gaps +seed=9",
+      "+test=cases +seed=10",
+      "+test=handshake_reset +seed=11",
+      "+test=blank_single +seed=12",
+      "+test=blank_all +seed=13",
+      "+test=blank_write_slot +seed=14",
+      "+test=blank_queue_full +seed=15",
+      "+test=blank_reset +seed=16",
+      "+test=blank_cases +seed=17"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vdu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vdu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_detection",
+    "claimed": 32
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
