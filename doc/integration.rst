@@ -7,7 +7,7 @@ edge and sends results east to the tracker. The outline is fixed at RTL freeze
 from the synthesized netlist and is about 2.69 × 1.49 mm at the current
 estimate, long edges north and south. The hand-off views (GDS, LEF, Liberty,
 netlist, SPEF and SDC) are built by the Makefile, and the LEF gives the final
-outline and pin positions.
+outline and pin positions (section Hand-off views).
 
 
 Pins
@@ -107,3 +107,118 @@ clocks driven. The chain lengths and the index of the ``cfg_clk`` chain are
 fixed when the chains are stitched, and the scan-stitched netlist of the
 hand-off carries them. In functional mode ``scan_en`` and ``test_mode`` must be
 tied or driven to 0.
+
+
+Hand-off views
+==============
+
+``make views`` builds the views of one revision into ``build/views/base/``, or
+into ``build/views/eco/`` with ``VARIANT=eco``, from that revision's final
+layout database and merged GDS. The GDS is copied. The router writes the LEF
+and the netlist in one session, each corner's model and SPEF in a session of
+their own, and each mode's SDC in another, and ``make check-views`` reads them
+all back against the final DEF and the netlist. The views are rebuilt whenever
+the layout, the view scripts, the flow settings or the constraints change. The
+base revision's outline is 2755.20 × 1527.12 µm.
+
+===================  =========================================================
+file                 contents
+===================  =========================================================
+``vdu.gds``          a copy of the revision's merged GDS, with the pin labels
+                     in the top cell ``vdu``
+``vdu.lef``          the abstract: outline, the 254 signal pins and the two
+                     supply pins on their layers, antenna areas on the signal
+                     pins, and one obstruction over the whole outline on each
+                     layer that the block uses (Metal1 to TopMetal1)
+``vdu.v``            the flat netlist of the final layout, with the 12 SRAMs,
+                     the scan flops and chains, the clock tree, repair
+                     buffers, tie cells and antenna diodes, but without fill
+                     cells (the layout has no decap or tap cells)
+``vdu_CORNER.lib``   a timing model of the functional mode at one corner
+``vdu_CORNER.spef``  the parasitics of every net at one corner
+``vdu_MODE.sdc``     the constraints of the functional and the shift mode
+===================  =========================================================
+
+Supply pins
+-----------
+
+The LEF's supply pins are our TopMetal1 straps, 36 for each net, 2.2 µm wide
+and 75.6 µm apart, running from y = 11.12 µm to 1516.00 µm. The VSS straps are
+centred at x = 23.68 µm + n × 75.6 µm and the VDD straps at 61.48 µm + n ×
+75.6 µm. The SoC's TopMetal2 straps of section Power join them by vias at every
+crossing of the same net. The TopMetal1 obstruction covers the straps too, as
+the abstract blocks each layer in use over the whole outline. TopMetal2 and its
+vias down to TopMetal1 carry no obstruction.
+
+Timing corners
+--------------
+
+Each corner's model and SPEF come from one session that has only that corner's
+Liberty loaded, because with several corners loaded the fast model takes the
+slow clock-to-output.
+
+======  ===============  ===============  ==================  ====  ====
+corner  cell Liberty     SRAM Liberty     extraction rules    R     C
+======  ===============  ===============  ==================  ====  ====
+slow    slow_1p08V_125C  slow_1p08V_125C  platform's, scaled  1.17  1.12
+typ     typ_1p20V_25C    typ_1p20V_25C    platform's          1     1
+fast    fast_1p32V_m40C  fast_1p32V_m55C  platform's, scaled  0.83  0.87
+======  ===============  ===============  ==================  ====  ====
+
+The platform offers a single set of extraction rules, the nominal one, which
+the flow's routed timing also uses. The kit offers minimum, nominal and maximum
+sets generated from its Magic technology, but on this layout they give 2.7
+times the platform's wire capacitance, so we do not use them as they stand.
+The slow and fast SPEFs are extracted with the platform's rules scaled in
+resistance and capacitance by the factors in the table, which are the median
+spread of the kit's maximum and minimum sets about its nominal set. The scaled
+rules are kept beside the views (``extraction_CORNER.rules``). The base
+revision's wire capacitance adds up to 1482 pF at slow, 1324 pF at typical and
+1151 pF at fast.
+
+Clocks and budgets
+------------------
+
+The timing models are written from the functional constraints with
+``clk`` at 6.666 ns and ``cfg_clk`` at 20 ns, propagated through our tree,
+and without the ``set_driving_cell`` lines, so that no arc contains the slow
+library's buffer. The model's constraints are kept beside the views
+(``model_sdc/``). In the models:
+
+- Each arc is our own part of the port's path. The port budgets of section Port
+  timing are not inside it, so the SoC's paths are held to them separately.
+- The clock pins carry our tree's latency as the clock tree path, which the
+  SoC's tree must allow for.
+- Our 5% derates, early and late, are inside every arc.
+- ``rst_n`` and ``cfg_rst_n`` have setup arcs only, since they are asynchronous
+  and keep no hold check.
+- ``scan_en`` and ``test_mode`` (held at 0), ``scan_out`` (constant 0, marked
+  so in the model) and ``cfg_wdata[31:2]`` (not read) have no arcs.
+- The clock crossings' bounds are left out. They concern internal paths only.
+
+The mode SDCs are written by the timer after it has read the committed
+constraints on this layout, with the slow and fast corners loaded. We hand
+over this written form rather than a copy, because the committed files are
+Tcl that loops over the scan chains, sources a helper of our sign-off and
+picks at read time the register that the port budgets count from. The written
+file is plain SDC on the netlist's names, with that register fixed by
+``-reference_pin`` for this revision. It still names ``sg13g2_buf_2`` of the
+slow library as the driver of every input, which is our assumption about the
+SoC's drivers.
+
+What the SoC must still check
+-----------------------------
+
+- Hold at the fast corner across our ports with the SoC's own tree, against
+  the latency in the models.
+- The vias from its TopMetal2 straps onto our TopMetal1 supply pins, through
+  the TopMetal1 obstruction, and the strap pattern of section Power.
+- Antenna ratios across our edge, DRC and LVS on the merged top GDS.
+- Timing of the scan ports in shift mode, which the functional models leave
+  out. It is timed flat from the netlist, the SPEF and the shift SDC.
+- That the top puts no second derate on our cell, since the models carry ours.
+
+Differences between the revisions
+---------------------------------
+
+To be written once the ECO revision's views are built.
