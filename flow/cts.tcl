@@ -130,7 +130,7 @@ foreach channel [dict get $field channels] {
   lassign $channel x0 y0 x1 y1
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_clock_buffer] channel_clock_$row]
   [$buffer findITerm A] connect $clock_net
-  set branch [odb::dbNet_create $block channel_clock_$row]
+  set branch [odb::dbNet_create $block channel_clock_${row}_out]
   $branch setSigType CLOCK
   [$buffer findITerm X] connect $branch
   set moved 0
