@@ -79,7 +79,7 @@ check-floorplan-fails: $(LAYOUT_DIR)/detail_place.odb
 	@echo "the floorplan check failed on the pin moved south, as it must"
 
 # PICTURE
-picture: $(LAYOUT_DIR)/detail_place.odb
+picture: $(LAYOUT_DIR)/final.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
