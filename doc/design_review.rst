@@ -93,6 +93,18 @@ testbench, and runs/ holds the flow records.
      - None. Four lanes are expected to fit, and three would need folds
        assigned across detections and a new review.
      - trial synthesis record in runs/, cell count at four lanes
+   * - DR-10
+     - Found reading the routed base. Synthesis removes the port's holding
+       flops for write data bits 31:2, so the ECO must add ten holding flops
+       on the port's gated holding clock besides the field's flops. DR-6
+       kept slots only near the read-stream register and the register file,
+       and the holding clock's leaves could fill to eight.
+     - serious
+     - The ECO section of the specification names the clock gate of every
+       ECO flop. After the tree is built, leaves below those gates are split
+       until they hold the free slots that the ECO needs.
+     - routed clock check (13, 32 and 12 free slots on route-2, fails on the
+       placed layout), eco-1 (34 flops placed, no leaf over eight)
    * - R2-1
      - With only the release synchronized, ``det_ready`` and ``res_valid``
        fell asynchronously with the reset, so a beat could be taken or a

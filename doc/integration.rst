@@ -221,4 +221,17 @@ What the SoC must still check
 Differences between the revisions
 ---------------------------------
 
-To be written once the ECO revision's views are built.
+The ECO revision is the base with 100 cells added by the ECO stage and none
+moved, so both share the outline, the pins and their order, the supply
+straps, the macros and the clock tree. Software tells them apart by
+VERSION's revision field (0x01 and 0x02, *VDU interface*). At the ports:
+
+- CHANNEL_BLANK at 0x0014 exists only in the ECO revision. The base reads 0
+  there and ignores writes.
+- ``cfg_wdata[11:2]`` are read by the ECO revision and have input buffers
+  there. In the base they are unloaded ports, so their timing arcs appear
+  only in the ECO's models.
+
+An integrator who built the top on the base views swaps in the ECO's views
+without touching the floorplan, the grid or the port budgets, and runs the
+top's timing and LVS again.

@@ -564,7 +564,15 @@ Clock plan
 ``clk`` enters at the north edge, and the root buffer sits at the die centre.
 Leaves hold at most eight sinks, the library's fanout limit. Near the merged
 read-stream register and the register file the leaves hold at most six, to
-leave free slots for the ECO's flops. The macros' A_CLK pins are taken from the
+leave free slots for the ECO's flops, and the leaves below the three clock
+gates that the ECO's flops will join keep the free slots that the section
+Functional ECO names.
+
+A clock net cannot cross a row of macros inside the field, because Metal1 to
+Metal4 are closed over the macros, Metal5 runs east to west and the column
+gap is full of the macros' own wires. Each channel's registers and clock
+gates therefore hang on a branch of their own that enters at the channel's
+east end. The macros' A_CLK pins are taken from the
 tree with the lead of 0.8 ns (slow corner) derived in the Memories section, and
 every other ``clk`` sink is balanced. ``cfg_clk`` has a small local tree at the
 port front end. Every clock gate is a ``sg13g2_slgcp_1`` behind
@@ -700,43 +708,40 @@ stream.
 Added cells
 -----------
 
-The estimate below counts the cells the ECO adds. Cells moved to make room
-count against the same limit of 250.
+The ECO stage adds these cells (eco-1) and moves, resizes or removes none of
+the base's. Cells moved to make room would count against the same limit of
+250.
 
-===================================================  ==========
+===================================================  =====
 kind                                                 cells
-===================================================  ==========
+===================================================  =====
 scan flops of ``hold_wdata``, field, ``slot_blank``  34
-field write mux                                      12
-address decode of 0x0014 and write enable            4
-read-back of the field into the read data mux        12 to 24
-revision bits of VERSION                             2
-select gates in the merge                            12
 input buffers of ``cfg_wdata[11:2]``                 10
-**logic total**                                      86 to 98
-hold buffers on the new short paths (reserve)        40
-cells moved for room (reserve)                       40
-**total**                                            at most 178
-===================================================  ==========
+tie cells for flops without a reset                  4
+address decode, enables and ``hold_we`` buffer       14
+field hold muxes                                     12
+read-back ``a21o`` and revision gates                14
+select gates ahead of ``tag_c_select``               12
+**total**                                            100
+===================================================  =====
 
 Clock leaves
 ------------
 
-The layout keeps free slots for exactly these flops on the leaves below their
-clock gates. The counts are taken from the routed base netlist, with a limit
-of eight sinks per leaf.
+The layout keeps free slots for these flops on the leaves below their clock
+gates, with a limit of eight sinks per leaf. The counts below are those of the
+routed base (route-2) and of the ECO's layout (eco-1).
 
-=====================  =====  ===========  ================================  ======  =====  ====
-flops                  count  clock        clock gate                        leaves  sinks  free
-=====================  =====  ===========  ================================  ======  =====  ====
-``hold_wdata[11:2]``   10     ``cfg_clk``  ``u_cfg_port.u_hold_gate``        4       19     13
-``blank_mask[11:0]``   12     ``clk``      ``u_regs.u_rdata_gate``           8       32     32
-``slot_blank[11:0]``   12     ``clk``      ``u_read_sequencer.u_info_gate``  4       20     12
-=====================  =====  ===========  ================================  ======  =====  ====
+=====================  =====  ===========  ================================  =====  ==========  =========
+flops                  count  clock        clock gate                        sinks  free, base  free, ECO
+=====================  =====  ===========  ================================  =====  ==========  =========
+``hold_wdata[11:2]``   10     ``cfg_clk``  ``u_cfg_port.u_hold_gate``        19     13          3
+``blank_mask[11:0]``   12     ``clk``      ``u_regs.u_rdata_gate``           32     32          20
+``slot_blank[11:0]``   12     ``clk``      ``u_read_sequencer.u_info_gate``  20     12          0
+=====================  =====  ===========  ================================  =====  ==========  =========
 
-The sequencer's leaves have no slot to spare. ``slot_blank`` fills all four
-of them to eight sinks (4, 3, 3 and 2 new flops), so the ECO assigns its flops
-to leaves by free slots first and by distance second.
+The sequencer's leaves have no slot to spare, so the ECO takes for each flop
+the nearest leaf that still has a free slot.
 
 Layout patch
 ------------

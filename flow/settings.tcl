@@ -386,14 +386,13 @@ set eco_leaf_slots {
 set leaf_diameter 100.0
 set clock_buffer_distance 1000.0          ;# fewer, stronger stages: least insertion delay in trials
 set clock_max_skew 0.2                   ;# the tree's own, with the builder's reserve for routing
-set gate_group_span 150.0                ;# um, widest group of registers behind one clock gate
 set channel_clock_buffer sg13g2_buf_8
 set macro_lead 0.8                       ;# ns at the slow corner, from the specification
 set macro_lead_tolerance 0.1
 set macro_trunk_spacing 400.0
 set macro_clock_buffer sg13g2_buf_16
 set macro_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set macro_lead_routing 0.08               ;# ns that the routed lead lost against the tree's estimate
+set macro_lead_routing 0.0                ;# ns that routing takes off the lead estimated on the placed tree
 set macro_delay_limit 20
 
 # TIMING REPAIR

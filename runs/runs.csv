@@ -5,3 +5,19 @@ place-1,before 4edb90f,detailed placement,-0.564,-1.127,,,,2642000,"reset synchr
 place-2,eb3fc6c,detailed placement,+0.346,0.000,,"0 (1,732 gcell edges over the adjusted capacity, none over the raw one)",,2642438,"reset synchronizer at the core centre; rotator rounding fixed; 64.5% utilization"
 place-3,2148642,detailed placement,+0.145,0.000,,,,2642000,"scan outputs gated by scan_en; flow constraints with the scan_en to scan_out path cut; functional mode +0.234"
 route-1,8454b20,GDS,+0.040,0.000,+0.038,0,"12 router markers; sign-off routing and DRC 0",2778398,"whole sign-off: setup and hold by the sign-off at slow and fast corners; IR drop 0.17%; clk skew 0.330 ns at slow"
+route-2.1,a207bf4 with trial scripts,GDS,+0.083,0.000,+0.047,0,0,,"rows cut at the macro pin edges (0 router markers); tree with a 0.2 ns skew bound and 1000 um between buffers; clk skew 0.435 ns at slow: two clock nets detour round the field"
+route-2.2,a207bf4 with trial scripts,GDS,-0.034,,+0.041,0,0,,"driver copies for loads beyond a macro row, the column gap counted as a way through: 104 copies, new detours, skew 0.690 ns"
+route-2.3,a207bf4 with trial scripts,GDS,+0.083,0.000,+0.047,0,0,,"the builder's own gate cloning asked for: no gate copied, same tree as route-2.1"
+route-2.4,a207bf4 with trial scripts,GDS,+0.027,0.000,+0.041,0,0,,"non-default rule on every tree level: skew 0.555 ns, insertion 3.047 ns"
+route-2.5,a207bf4 with trial scripts,GDS,+0.079,0.000,+0.011,0,0,,"clock gates copied for registers more than 200 um apart (184 copies): skew 0.513 ns, a leaf net crosses a macro row"
+route-2.6,a207bf4 with trial scripts,GDS,-0.159,,+0.048,0,0,,"driver copies with the field ends as the only way through (48 copies): no detour left but skew 0.754 ns and the macro lead off"
+route-2.7,a207bf4 with trial scripts,GDS,+0.105,0.000,+0.051,0,0,,"channel registers on branches of their own from the channel's east end: one detour left, skew 0.353 ns"
+route-2.8,a207bf4 with trial scripts,GDS,+0.181,0.000,+0.020,0,0,,"clock gates also moved to the middle of their registers: no detour, skew 0.345 ns, macro lead 0.622 ns at slow"
+route-2.9,a207bf4 with trial scripts,GDS,+0.332,0.000,+0.036,0,0,,"macro lead loop sizes its buffers and aims 0.08 ns high; skew bound 0.1 ns left the tree unchanged: skew 0.356 ns, lead 0.722 to 0.825 ns"
+route-2.10,a207bf4 with trial scripts,GDS,+0.323,0.000,+0.028,0,0,,"gate copies for every group of registers wider than 150 um (1,132 copies): skew 0.312 ns, insertion 2.775 ns; the equivalence check finds no partner for the copies"
+route-2.11,a207bf4 with trial scripts,GDS,+0.241,0.000,+0.020,0,0,,"groups of 100 um (1,531 copies): skew 0.322 ns"
+route-2.12,a207bf4 with trial scripts,GDS,+0.435,0.000,+0.043,0,0,,"no non-default rule on the tree: skew 0.341 ns"
+route-2.13,a4861aa with trial scripts,GDS,+0.155,0.000,+0.055,0,0,,"gates moved to the middle of their registers, no copies: skew 0.495 ns, macro lead 1.071 ns at slow"
+route-2.14,a4861aa with trial scripts,GDS,+0.120,0.000,+0.043,0,0,,"channel branches alone with the sized lead loop aiming 0.08 ns high: skew 0.383 ns, macro lead 0.949 ns at slow"
+route-2.15,a4861aa with trial scripts,GDS,+0.013,0.000,+0.061,0,0,,"channel branches with route-1's tree settings (600 um, no skew bound): skew 0.479 ns, insertion 3.021 ns"
+route-2.16,a4861aa with trial scripts,GDS,+0.049,0.000,+0.028,0,0,,"channel branches, skew bound, 1000 um, lead loop aiming at 0.8 ns: skew 0.352 ns, all other clock checks pass; adopted"

@@ -5,7 +5,7 @@ set max_insertion 3.0                    ;# ns at the slow corner
 set min_lead(slow) 0.69                  ;# hold into the macros at each corner
 set min_lead(fast) 0.29
 set max_lead_slow [expr {$macro_lead + $macro_lead_tolerance}]
-set eco_room_margin 20.0                 ;# um around the leaves' registers
+set eco_room_margin 40.0                 ;# um around the leaves' registers
 set eco_room_per_flop 100.0             ;# um2 for a scan flop and its gate, with room to legalize
 set eco_timing_room 0.4                  ;# ns, one gate and its wire at the slow corner
 set eco_endpoints {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.nd_code*/D}
