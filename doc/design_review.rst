@@ -3,9 +3,10 @@ VDU design review
 =================
 
 The plan was reviewed before design work by working concrete cases through it,
-and a second review of the fixed plan found three more cases. Every fault that
-was shown with a failing case is listed below with its fix and the test or run
-that covers it. Testbench runs are given by name, tests/fft is the FFT unit
+and a second review of the fixed plan found three more cases. The ECO's plan
+(rows E-1 to E-9) was reviewed the same way before its script was written.
+Every fault that was shown with a failing case is listed below with its fix
+and the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
 testbench, and runs/ holds the flow records.
 
 .. list-table::
@@ -139,3 +140,71 @@ testbench, and runs/ holds the flow records.
        A main reset only holds off new service.
      - handshake_reset, which fails with the fix reverted (*Verification of
        the RTL*, section Register access across a main reset)
+   * - E-1
+     - Review of the ECO plan. The select gate behind ``tag_c_select`` sits
+       on the merge's tightest path, +0.071 ns in route-1's sign-off, and a
+       ``nor2b`` adds 0.11 to 0.13 ns, so the merge would miss setup.
+     - serious
+     - The gate goes one register earlier, ``tag_c_select <= tag_b_select &
+       ~slot_blank``, where the base leaves more than 5 ns. The mask holds
+       while a slot's selects pass, so the stream is the same.
+     - routed clock check (setup room at ``tag_c_select``), the ECO's
+       sign-off, blank_single and blank_all
+   * - E-2
+     - The testbench expected revision 0x01 and treated 0x0014 as reserved,
+       so every run failed on the ECO RTL, and no run tested blanking.
+     - serious
+     - The testbench reads the revision and tests 0x0014 as reserved only at
+       0x01. The ECO revision adds directed runs against the model.
+     - the base runs on both revisions; blank_single, blank_all,
+       blank_write_slot, blank_queue_full, blank_reset, blank_cases
+   * - E-3
+     - A write to 0x0014 held on the port through both resets was served
+       after them, so the ECO revision came out of reset with channels
+       blanked, while the interface said the access was abandoned.
+     - serious
+     - The interface now gives the outcome: a request still held when
+       ``cfg_rst_n`` ends is a new access, served once after both resets.
+     - reset_cfg and reset_both (held request), blank_reset
+   * - E-4
+     - The clock check would fail on the ECO's layout by design (leaves of
+       eight in the mouth region, no free slots left).
+     - minor
+     - On the ECO's layout the check holds the leaves to the fanout limit
+       alone and reports the slots left.
+     - make eco-check-clock
+   * - E-5
+     - The plan left the timing room blank and did not name recovery and
+       removal on the field's twelve reset pins.
+     - minor
+     - The specification gives the room on route-2 and eco-1. The reset pins
+       are timed by the sign-off's recovery and removal checks.
+     - routed clock check, the ECO's sign-off (slack)
+   * - E-6
+     - The cell estimate left out part of the decode, a revision gate and
+       drivers for the long wires from the port.
+     - minor
+     - The ECO stage counts its cells against the base (100 added, none
+       moved), and the ECO's sign-off bounds added plus moved at 250.
+     - eco-1 (``eco_cells.rpt``), goal eco_cells
+   * - E-7
+     - The plan did not say how the equivalence check pairs hand-made flops,
+       and its field enable carried ``serve``, which the RTL's does not.
+     - minor
+     - New flops take the names synthesis gives the patched RTL's
+       registers, and the enable is ``hold_we`` and the 0x0014 hit.
+     - make eco-equiv-routed, the ECO's sign-off (equiv, rtl)
+   * - E-8
+     - The specification said the mask is taken at the first pass because a
+       failed channel is a state at processing time, but the samples were
+       taken at acquisition.
+     - minor
+     - The reason given is the cost: a mask per queue entry needs 3,072
+       flops. Software writes the field before the frame's first detection.
+     - none needed (text)
+   * - E-9
+     - The model's slot masks ignored a main reset and predicted the wrong
+       mask for detections after one.
+     - minor
+     - The model drops the queued detections and the field at a main reset.
+     - model self-test, blank_reset

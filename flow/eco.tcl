@@ -150,6 +150,17 @@ proc nets_of {cells pin} {
   return [dict values $nets]
 }
 
+# Scan enable nets of the neighbours and of every register below the gate.
+proc scan_enable_nets {gate neighbours} {
+  set cells $neighbours
+  foreach net [gate_leaves $gate] {
+    foreach sink [clock_sinks $net] {
+      lappend cells [$sink getInst]
+    }
+  }
+  return [nets_of $cells $::scan_enable_pin]
+}
+
 # A scan flop of the patched RTL's register, clocked from a free slot of the gate's leaves.
 proc new_flop {register gate place data reset neighbours} {
   if {![dict exists $::synthesized $register]} {
@@ -159,7 +170,7 @@ proc new_flop {register gate place data reset neighbours} {
   attach $flop D $data
   attach $flop CLK [net_with_room [gate_leaves $gate] $place]
   attach $flop RESET_B $reset
-  attach $flop $::scan_enable_pin [net_with_room [nets_of $neighbours $::scan_enable_pin] $place]
+  attach $flop $::scan_enable_pin [net_with_room [scan_enable_nets $gate $neighbours] $place]
   return [list $flop [output $flop Q [escaped $register]]]
 }
 
