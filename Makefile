@@ -218,6 +218,25 @@ $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.stamp
 
 eco-rtl: $(ECO_DIR)/rtl.done
 
+# ECO BENCH
+# The testbench's blanking runs, on the patched RTL in the simulator, at four and two lanes.
+# They are left out of the sign-off's bench, whose build they would slow by about 45 minutes.
+.PHONY: eco-bench
+
+ECO_BLANK_RUNS := blank_single:12 blank_all:13 blank_write_slot:14 blank_queue_full:15 \
+	blank_reset:16 blank_cases:17
+
+$(ECO_DIR)/blank_design.json: eco/design.json Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("eco/design.json")); \
+	  d["bench"]["files"] = ["eco/blank_runs.sv"] + d["bench"]["files"]; \
+	  d["bench"]["plusargs"] = ["+test=%s +seed=%s" % tuple(r.split(":")) for r in sys.argv[1:]]; \
+	  json.dump(d, open("$@", "w"), indent=2)' $(ECO_BLANK_RUNS)
+
+eco-bench: $(ECO_DIR)/rtl.done $(ECO_DIR)/blank_design.json
+	DESIGN=$(ECO_DIR)/blank_design.json tools/sim_bench.sh
+	DESIGN=$(ECO_DIR)/blank_design.json LANES=2 tools/sim_bench.sh
+
 # ECO LAYOUT
 # The ECO stage patches the routed base. It reruns when the base's stamp or the content of its
 # script, settings, constraints or the patched RTL's netlist changes.

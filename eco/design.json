@@ -72,13 +72,7 @@
       "+test=reset_both +seed=8",
       "+test=gaps +seed=9",
       "+test=cases +seed=10",
-      "+test=handshake_reset +seed=11",
-      "+test=blank_single +seed=12",
-      "+test=blank_all +seed=13",
-      "+test=blank_write_slot +seed=14",
-      "+test=blank_queue_full +seed=15",
-      "+test=blank_reset +seed=16",
-      "+test=blank_cases +seed=17"
+      "+test=handshake_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

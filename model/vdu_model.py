@@ -11,6 +11,7 @@ TRANSMITTERS = 4
 FOLDS = 4
 CHANNEL_BEATS = 6
 COUNTER_MAX = 0xFFFF
+BLANK_FIELD = (1 << CHANNELS) - 1
 
 # word widths, signed, after each step
 ROTATOR_WIDTH = 17
@@ -237,10 +238,45 @@ def unpack_channels(channel_beats):
     return channels
 
 
+# CHANNEL BLANKING (ECO REVISION)
+
+def blank_channels(channels, blank_mask):
+    """Zero I and Q of every channel whose bit is set; bit c is virtual channel c."""
+    if not 0 <= blank_mask <= BLANK_FIELD:
+        raise ValueError(f"blank mask {blank_mask:#x} is wider than {CHANNELS} bits")
+    return [(0, 0) if (blank_mask >> c) & 1 else value for c, value in enumerate(channels)]
+
+
+def slot_masks(writes, starts, resets=()):
+    """Blank mask of each detection from the served CHANNEL_BLANK writes and the main resets.
+
+    writes: (edge, data) in the order served; starts: edge of each detection's first pass;
+    resets: edges at which a main reset clears the field.
+    A first pass that starts at the edge serving a write still takes the value before it. A
+    reset clears the field at its edge, so a write served at that same edge is lost, and a
+    detection that starts at or after it takes 0 until the next write. Detections started
+    before a reset are lost with it, and their entries are the masks they started with.
+    """
+    # writes before resets at one edge, so the reset wins
+    events = sorted([(edge, 0, data & BLANK_FIELD) for edge, data in writes]
+                    + [(edge, 1, 0) for edge in resets], key=lambda event: (event[0], event[1]))
+    masks = []
+    for start in starts:
+        value = 0
+        for edge, kind, data in events:
+            if edge > start:
+                break
+            if kind == 1 or edge < start:
+                value = data
+        masks.append(value)
+    return masks
+
+
 # DETECTION
 
-def process(range_bin, k, channels, nd_code):
+def process(range_bin, k, channels, nd_code, blank_mask=0):
     """Full detection -> dict with the per-fold peaks and the result word."""
+    channels = blank_channels(channels, blank_mask)
     peaks = [lane(channels, k, nd_code, m) for m in range(FOLDS)]
     best, second = fold_select(peaks)
     peak, angle_bin = peaks[best]
@@ -249,9 +285,9 @@ def process(range_bin, k, channels, nd_code):
     return {"peaks": peaks, "fold": best, "second": second, "u": u, "word": word}
 
 
-def process_beats(beats, nd_code):
+def process_beats(beats, nd_code, blank_mask=0):
     header = unpack_header(beats[0])
-    return process(header["range"], header["k"], unpack_channels(beats[1:]), nd_code)["word"]
+    return process(header["range"], header["k"], unpack_channels(beats[1:]), nd_code, blank_mask)["word"]
 
 
 # INGRESS FRAMING
@@ -495,6 +531,54 @@ def selftest(seed):
     result = process(5, 3, flat, 1)
     checker.check(result["fold"] == 0 and result["second"] == result["peaks"][0][0]
                   and result["peaks"][0][1] == 0, "bin and fold tie on channel 0 only")
+
+    # channel blanking
+    for _ in range(300):
+        range_bin = rng.randrange(1024)
+        k = rng.randrange(256)
+        nd_code = rng.randrange(4)
+        channels = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(CHANNELS)]
+        blank_mask = rng.randrange(1 << CHANNELS)
+        word = process(range_bin, k, channels, nd_code, blank_mask)["word"]
+        zeroed = [(0, 0) if (blank_mask >> c) & 1 else channels[c] for c in range(CHANNELS)]
+        checker.check(word == process(range_bin, k, zeroed, nd_code)["word"], "blanking differs from zeroed channels")
+        other = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) if (blank_mask >> c) & 1
+                 else channels[c] for c in range(CHANNELS)]
+        checker.check(word == process(range_bin, k, other, nd_code, blank_mask)["word"],
+                      "a blanked channel still reaches the result")
+        checker.check(process(range_bin, k, channels, nd_code, 0) == process(range_bin, k, channels, nd_code),
+                      "mask 0 differs from the base revision")
+        beats = pack_detection(range_bin, k, channels)
+        checker.check(process_beats(beats, nd_code, blank_mask) == word, "blanking from beats")
+    for c in range(CHANNELS):
+        single = blank_channels([(rng.randint(-32768, 32767), rng.randint(-32768, 32767))] * CHANNELS,
+                                BLANK_FIELD & ~(1 << c))
+        checker.check(all(single[n] == (0, 0) for n in range(CHANNELS) if n != c) and single[c] != (0, 0),
+                      f"only channel {c} left unblanked")
+    everything = [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(CHANNELS)]
+    checker.check(unpack_result(process(7, 9, everything, 2, BLANK_FIELD)["word"])
+                  == {"range": 7, "u": 9, "bin": 0, "peak_mantissa": 0, "margin_mantissa": 0, "exponent": 0},
+                  "every channel blanked")
+    result = process(5, 3, everything, 1, BLANK_FIELD & ~1)
+    checker.check(result["fold"] == 0 and result["second"] == result["peaks"][0][0]
+                  and result["peaks"][0][1] == 0, "bin and fold tie with channel 0 alone unblanked")
+    try:
+        blank_channels(everything, 1 << CHANNELS)
+        wide_taken = True
+    except ValueError:
+        wide_taken = False
+    checker.check(not wide_taken, "a mask wider than the field was taken")
+    writes = [(10, 0x005), (20, 0xFFFF_F00A), (30, 0x800)]
+    checker.check(slot_masks(writes, [5, 10, 11, 20, 21, 30, 31]) == [0, 0, 0x005, 0x005, 0x00A, 0x00A, 0x800],
+                  "slot masks around writes")
+    checker.check(slot_masks(writes, [5, 20, 31], resets=[]) == [0, 0x005, 0x800], "slot masks without a reset")
+    checker.check(slot_masks(writes, [19, 24, 25, 26, 30, 31], resets=[25])
+                  == [0x005, 0x00A, 0, 0, 0, 0x800], "slot masks around a main reset")
+    checker.check(slot_masks([(10, 0x005), (20, 0x00A)], [15, 20, 21, 40], resets=[20])
+                  == [0x005, 0, 0, 0], "write lost at the edge of a main reset")
+    checker.check(slot_masks([(10, 0x005), (20, 0x00A), (21, 0x030)], [21, 22, 40], resets=[12, 20])
+                  == [0, 0x030, 0x030], "write after two main resets")
+    checker.check(slot_masks([], [3, 50], resets=[10]) == [0, 0], "main reset without a write")
 
     # result and beat formats
     for _ in range(2000):

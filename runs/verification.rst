@@ -150,3 +150,172 @@ Other benches
 Not run yet: the bench on the synthesized and routed netlists (gate-level
 simulation from random start states), which the sign-off runs once the
 design is routed.
+
+Functional ECO
+==============
+
+The ECO revision runs the base bench unchanged, in the sign-off and in our
+own runs, and six blanking runs of its own, which ``make eco-bench`` runs in
+the simulator at four and two lanes. The blanking runs are compiled only
+where ``VDU_BLANK_RUNS`` is defined: with them, Verilator's build of the
+bench grew from 9 to 69 MB of C++ and took about 45 minutes, so they stay out
+of the sign-off's bench. The bench reads VERSION
+once at start-up and accepts revision 0x01 or 0x02, with every other field
+checked as before. Reserved addresses are tested at 0x0018 and the other
+unmapped addresses on both revisions, and 0x0014 is tested as reserved only
+on revision 0x01, so the base runs never blank a channel on the ECO
+revision. The only writes of 0x0014 in a base run are the held writes in
+``reset_both`` below, which are made with the unit empty and cleared before
+the next detection.
+
+The bench's model takes one mask per detection and zeroes I and Q of the
+blanked channels before rotation, as the reference model does. A run that
+cannot tell from the ports which mask a detection takes fixes the order with
+backpressure or from the register crossing's timing, as listed below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``blank_single``
+     - Each channel blanked alone, one after another, with three detections
+       whose result tells that channel from no mask and from every other
+       single channel, and one detection with only the blanked channel
+       nonzero. Every write carries noise in bits 31:12 and is read back,
+       and VERSION must read revision 0x02.
+   * - ``blank_all``
+     - All twelve channels blanked at each ND_CODE, where the result must be
+       the range bin, ``u`` of fold 0 and zeros (the bench's model is held to
+       that too), then every channel but one, told from its neighbours, then
+       40 blanked detections with gaps and ``res_ready`` at random.
+   * - ``blank_write_slot``
+     - A write meets detection A, sent into an empty unit, at a serving edge
+       swept from before A's first pass to the end of its slot (three rounds
+       near the first pass). A keeps the old mask if the write is served at
+       or after its first pass, and B, whose last beat follows ``cfg_ack``,
+       takes the new one. The run fails if the sweep misses the edge of A's
+       first pass, the edge before it, or A's slot, and at two lanes the
+       time between the passes.
+   * - ``blank_queue_full``
+     - With ``res_ready`` low, STATUS at four FIFO entries before and after,
+       two writes are made with 8 and then 256 detections queued (two more
+       wait at the port). The four results in the FIFO keep the old mask and
+       every queued detection takes the second write.
+   * - ``blank_reset``
+     - A main reset clears the field and loses the queued detections, the
+       first detection after it uses 0, and a write served first reaches
+       the next detection. A port reset alone, also with detections queued,
+       leaves the field, and both resets clear it.
+   * - ``blank_cases``
+     - 68 detections from the reference model (tests/cases/blank_*.hex,
+       written by model/gen_blank_cases.py): single channels, all twelve,
+       all but one, whole transmitters and receivers and random masks. Each
+       is checked against the bench's model and then sent.
+
+The serving edge in ``blank_write_slot`` is the third ``clk`` edge after the
+``cfg_clk`` edge that takes ``cfg_req`` (as in ``handshake_reset``), and A's
+first pass starts at the edge after its last beat, as *VDU specification*,
+section Latency budget, counts it for an empty unit. The interface leaves
+A's mask free in that window, so this part of the run rests on the
+specification's timing. Where the two clocks' edges meet, either mask is
+accepted.
+
+=========================================  ==========  ==========
+``blank_write_slot``                       four lanes  two lanes
+=========================================  ==========  ==========
+A kept the old mask                        38          72
+A took the new mask                        8           7
+either accepted (edges met)                1           0
+served at A's first pass                   3           4
+served one edge before it                  3           4
+served inside A's slot                     35          68
+served between the passes                              42
+=========================================  ==========  ==========
+
+The table gives the simulator's counts. Verilator draws other random
+numbers from the same seeds and gave 3, 3 and 35 (69 and 43 at two lanes)
+for the edges and the slot. In ``blank_queue_full`` the second write
+changed 242 of the 256 queued results against the old mask in the
+simulator, and 250 and 249 in Verilator.
+
+Requests held through a port reset
+----------------------------------
+
+``reset_cfg`` and ``reset_both`` now also hold ``cfg_req`` high through the
+reset, for a CONFIG write and a CONFIG read with the reset falling in each
+``cfg_clk`` cycle of the handshake. With both resets the main reset ends
+before the port reset or about 30 to 50 ``clk`` cycles after it. After the
+release exactly one ``cfg_ack`` must come, with both resets only once the
+main domain is out of reset, and at most one before it. The write must
+take effect and the read must return CONFIG as it is after the reset. On
+the ECO revision ``reset_both`` also holds a write of 0x0FFF to
+CHANNEL_BLANK through both resets, which must read back 0xFFF. Of the 20
+held requests in each run, 14 had been acknowledged before the reset, and
+that request got its second acknowledge after the release, as a new access.
+
+Results
+-------
+
+The runs were made with ``tools/sim_bench.sh``, ``DESIGN=eco/design.json``
+for the ECO revision, after ``make eco-rtl``.
+
+===============================  ==================  ==================  ==================  ==================
+bench on RTL                     simulator, 4 lanes  simulator, 2 lanes  Verilator, 4 lanes  Verilator, 2 lanes
+===============================  ==================  ==================  ==================  ==================
+base list (11 runs), base RTL    11 pass             11 pass             11 pass             11 pass
+ECO list (17 runs), ECO RTL      17 pass             17 pass             17 pass             17 pass
+===============================  ==================  ==================  ==================  ==================
+
+The figures are unchanged: 32.0 and 64.0 cycles per detection, largest
+latency 85 and 117 cycles.
+
+The model's self-test passes 673,729 checks. Its ``slot_masks`` now takes
+the main resets, which clear the field: a write served at a reset's edge is
+lost, and a detection that starts after a reset takes 0 until the next
+write. With the old function the five new checks give three misses.
+
+Runs that fail on bad input
+---------------------------
+
+Each new run fails on the base RTL, and copies of the RTL with one line
+broken fail the runs that check that line. These were run in the simulator
+only, and counts are misses at four lanes unless given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - result
+   * - base RTL
+     - All six runs fail, with 48, 86, 93, 258, 7 and 67 result mismatches,
+       and CHANNEL_BLANK reads 0.
+   * - mask gate shifted by one channel
+       (``tag_b_select & ~{slot_blank[10:0], slot_blank[11]}``)
+     - All six fail, with 48, 24, 94, 257, 7 and 59 misses.
+   * - channel store fed from the field instead of ``slot_blank``
+     - ``blank_write_slot`` fails with 25 of 97 results wrong at four lanes
+       and 54 at two. The other runs pass.
+   * - ``slot_blank`` loaded at every pass
+     - ``blank_write_slot`` fails at two lanes (41 misses) and passes at
+       four, where one pass is the whole detection.
+   * - main domain serving during its reset (``serve`` without ``rst_n``)
+     - ``reset_both`` fails in the held requests only, on both revisions,
+       with 9 early acknowledges, 3 writes lost and 0x0014 reading 0 after
+       the held 0x0FFF.
+
+Open points
+-----------
+
+- Coverage and mutants were not run on the ECO RTL.
+- The held requests of ``reset_cfg`` have not yet been seen to fail on a
+  bad input of their own. The broken copy above fails only the part in
+  ``reset_both``.
+- The bench does not hold a clearing write to a counter through a port
+  reset. Such a request can be served before the reset and again after it,
+  and *VDU interface* does not say whether that counts as serving it once.

@@ -55,7 +55,8 @@ module vdu_tb;
   localparam logic [15:0] ADDR_STATUS   = 16'h0008;
   localparam logic [15:0] ADDR_DROPPED  = 16'h000C;
   localparam logic [15:0] ADDR_EARLY    = 16'h0010;
-  localparam logic [15:0] ADDR_RESERVED = 16'h0014;
+  localparam logic [15:0] ADDR_BLANK    = 16'h0014;   // CHANNEL_BLANK, ECO revision only
+  localparam logic [15:0] ADDR_RESERVED = 16'h0018;   // reserved in both revisions
 
   localparam int CFG_TIMEOUT  = 400;    // cfg_clk cycles per handshake phase
   localparam int QUEUE_DEPTH  = 256;
@@ -74,6 +75,8 @@ module vdu_tb;
   int       cycles_per_det = 32;
   int       latency_limit = 93;
   int       passes = 1;
+  logic [7:0]  revision = 8'h01;        // from VERSION at start-up
+  logic [31:0] version_word;
 
   int       errors = 0;
 
@@ -245,6 +248,19 @@ module vdu_tb;
     return word;
   endfunction
 
+  // I and Q of every channel whose bit is set are zeroed ahead of the rotators
+  function automatic logic [383:0] blank_channels(input logic [383:0] chans, input logic [11:0] mask);
+    for (int c = 0; c < 12; c++)
+      if (mask[c])
+        chans[32 * c +: 32] = '0;
+    return chans;
+  endfunction
+
+  function automatic logic [63:0] golden_blank(input logic [63:0] header, input logic [383:0] chans,
+                                               input logic [1:0] nd_code, input logic [11:0] mask);
+    return golden(header, blank_channels(chans, mask), nd_code);
+  endfunction
+
   // per-fold peaks, printed with a mismatch
   function automatic string fold_report(input logic [63:0] header, input logic [383:0] chans,
                                         input logic [1:0] nd_code);
@@ -273,7 +289,10 @@ module vdu_tb;
     logic [63:0] header;
     logic [383:0] chans;
     logic [1:0] nd_code;
+    logic [11:0] blank;
     logic [63:0] word;
+    logic alt_valid;                    // the run accepts either of two masks
+    logic [63:0] alt_word;
     logic [63:0] t_header;
     logic [63:0] t_last;
   } expect_t;
@@ -281,6 +300,7 @@ module vdu_tb;
   expect_t     expected [$];
   longint      cycle = 0;
   logic [1:0]  nd_now = 2'd3;           // CONFIG.ND_CODE as the main domain holds it
+  logic [11:0] blank_now = '0;          // CHANNEL_BLANK for detections committed from here on
 
   bit          frame_open = 0;
   int          frame_beats = 0;
@@ -349,10 +369,13 @@ module vdu_tb;
       if (frame_beats == 6) begin
         expect_t e;
         frame_open = 0;
-        e.word = golden(frame_header, frame_chans, frame_nd);
+        e.word = golden_blank(frame_header, frame_chans, frame_nd, blank_now);
         e.header = frame_header;
         e.chans = frame_chans;
         e.nd_code = frame_nd;
+        e.blank = blank_now;
+        e.alt_valid = 0;
+        e.alt_word = '0;
         e.t_header = frame_t_header;
         e.t_last = cycle;
         expected.push_back(e);
@@ -371,8 +394,11 @@ module vdu_tb;
       return;
     end
     e = expected.pop_front();
-    if (word !== e.word) begin
-      $display("  detection: header %016h channels %096h, %s", e.header, e.chans, fold_report(e.header, e.chans, e.nd_code));
+    if (word !== e.word && !(e.alt_valid && word === e.alt_word)) begin
+      if (e.blank != 0 || e.alt_valid)
+        $display("  blank mask %03h%s", e.blank, e.alt_valid ? $sformatf(", or %s", describe(e.alt_word)) : "");
+      $display("  detection: header %016h channels %096h, %s", e.header, e.chans,
+               fold_report(e.header, blank_channels(e.chans, e.blank), e.nd_code));
       fail($sformatf("result %0d mismatch: got %s, expected %s", total_results, describe(word), describe(e.word)));
     end
 
@@ -406,8 +432,28 @@ module vdu_tb;
     commits = 0;
     results = 0;
     nd_now = 2'd3;
+    blank_now = '0;
     last_release = cycle;
     rise_edge.delete();
+  endfunction
+
+  // New mask for the expected detections from position first on; returns how many results it changed.
+  function automatic int remask(input int first, input logic [11:0] mask);
+    expect_t e;
+    logic [63:0] word;
+    int changed;
+    changed = 0;
+    for (int i = first; i < expected.size(); i++) begin
+      e = expected[i];
+      word = golden_blank(e.header, e.chans, e.nd_code, mask);
+      if (word !== e.word)
+        changed++;
+      e.blank = mask;
+      e.word = word;
+      e.alt_valid = 0;
+      expected[i] = e;
+    end
+    return changed;
   endfunction
 
   always @(posedge clk) begin : main_monitor
@@ -638,6 +684,17 @@ module vdu_tb;
     nd_now = 2'(code);
   endtask
 
+  // CHANNEL_BLANK writes with the queue empty, so every later detection takes the new mask. The upper
+  // bits carry noise, which the field must ignore.
+  task automatic set_blank(input logic [11:0] mask);
+    reg_write(ADDR_BLANK, {20'($urandom), mask});
+    blank_now = mask;
+  endtask
+
+  task automatic check_blank(input string what);
+    reg_expect(ADDR_BLANK, {20'h0, blank_now}, {what, ": CHANNEL_BLANK"});
+  endtask
+
   task automatic check_counters(input string what);
     repeat (8) @(posedge clk);
     reg_expect(ADDR_DROPPED, 32'(model_dropped), {what, ": DROPPED_BEATS"});
@@ -829,19 +886,24 @@ module vdu_tb;
     armed = 1;
     repeat (4) @(posedge clk);
 
+    // Anything but revision 0x02 counts as the base, so CHANNEL_BLANK is never written on a
+    // unit that has not shown it.
     reg_read(ADDR_VERSION, version);
-    if (version[31:8] !== 24'h5644_01)
+    if (version[31:16] !== 16'h5644 || (version[15:8] !== 8'h01 && version[15:8] !== 8'h02))
       fail($sformatf("VERSION reads %08h", version));
+    if (version[15:8] === 8'h02)
+      revision = 8'h02;
     if (version[7:0] == 8'd4 || version[7:0] == 8'd2)
       lanes = int'(version[7:0]);
     else
       fail($sformatf("VERSION gives LANES = %0d", version[7:0]));
+    version_word = {16'h5644, revision, 8'(lanes)};
     drive_skew = 0.1 * clk_period;
     passes = 4 / lanes;
     cycles_per_det = 128 / lanes;
     latency_limit = 93 + 32 * (passes - 1);
-    $display("run %s seed %0d: LANES %0d, clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed, lanes,
-             clk_period, cfg_period);
+    $display("run %s seed %0d: LANES %0d, revision %0d, clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed,
+             lanes, revision, clk_period, cfg_period);
   endtask
 
   task automatic finish_run();
@@ -1170,18 +1232,25 @@ module vdu_tb;
   task automatic run_regs();
     logic [31:0] data;
     logic [15:0] unmapped [$];
+    logic [15:0] reserved [$];
     logic [63:0] header;
     logic [383:0] chans;
     watchdog_cycles = 200000;
     ready_mode = 0;
+
+    // 0x0014 is CHANNEL_BLANK in the ECO revision, where all ones would blank every channel
+    reserved = '{ADDR_RESERVED};
+    if (revision == 8'h01)
+      reserved.push_back(ADDR_BLANK);
 
     // reset values
     reg_expect(ADDR_CONFIG, 32'h3, "CONFIG reset value");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS reset value");
     reg_expect(ADDR_DROPPED, 32'h0, "DROPPED_BEATS reset value");
     reg_expect(ADDR_EARLY, 32'h0, "EARLY_HEADERS reset value");
-    reg_expect(ADDR_RESERVED, 32'h0, "reserved register");
-    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION");
+    foreach (reserved[i])
+      reg_expect(reserved[i], 32'h0, "reserved register");
+    reg_expect(ADDR_VERSION, version_word, "VERSION");
 
     // unmapped addresses
     unmapped = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0009, 16'h000E,
@@ -1198,11 +1267,13 @@ module vdu_tb;
 
     // read-only registers ignore writes
     reg_write(ADDR_VERSION, 32'h0);
-    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION after a write");
+    reg_expect(ADDR_VERSION, version_word, "VERSION after a write");
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
-    reg_write(ADDR_RESERVED, 32'hFFFF_FFFF);
-    reg_expect(ADDR_RESERVED, 32'h0, "reserved register after a write");
+    foreach (reserved[i]) begin
+      reg_write(reserved[i], 32'hFFFF_FFFF);
+      reg_expect(reserved[i], 32'h0, "reserved register after a write");
+    end
 
     // CONFIG fields
     for (int code = 0; code < 4; code++) begin
@@ -1263,7 +1334,8 @@ module vdu_tb;
     reg_write(ADDR_CONFIG, 32'(nd_now));
     reg_write(ADDR_VERSION, 32'hFFFF_FFFF);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    reg_write(ADDR_RESERVED, 32'hFFFF_FFFF);
+    foreach (reserved[i])
+      reg_write(reserved[i], 32'hFFFF_FFFF);
     reg_write(16'h000D, 32'hFFFF_FFFF);
     reg_write(16'h800C, 32'hFFFF_FFFF);
     reg_write(16'h0011, 32'hFFFF_FFFF);
@@ -1307,13 +1379,14 @@ module vdu_tb;
       set_nd(hold % 4);
       cfg_hold = 0;
       cfg_quick = 1;
-      reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, $sformatf("VERSION after a write held %0d cycles", hold));
+      reg_expect(ADDR_VERSION, version_word, $sformatf("VERSION after a write held %0d cycles", hold));
       cfg_quick = 0;
       cfg_hold = hold;
       reg_expect(ADDR_CONFIG, 32'(hold % 4), $sformatf("CONFIG read held %0d cycles", hold));
       cfg_hold = 0;
       cfg_quick = 1;
-      reg_expect(ADDR_RESERVED, 32'h0, $sformatf("reserved register after a read held %0d cycles", hold));
+      foreach (reserved[i])
+        reg_expect(reserved[i], 32'h0, $sformatf("reserved register after a read held %0d cycles", hold));
       cfg_quick = 0;
     end
 
@@ -1398,7 +1471,7 @@ module vdu_tb;
       end
       nd_now = 2'(first_read);
     end
-    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION after a reset");
+    reg_expect(ADDR_VERSION, version_word, "VERSION after a reset");
   endtask
 
   // cfg_rst_n falls while the requester still holds cfg_req high after cfg_ack. The request is
@@ -1433,7 +1506,86 @@ module vdu_tb;
     if (write)
       nd_now = 2'(code);
     reg_expect(ADDR_CONFIG, 32'(nd_now), "CONFIG after a reset during a held request");
-    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION after a reset during a held request");
+    reg_expect(ADDR_VERSION, version_word, "VERSION after a reset during a held request");
+  endtask
+
+  int held_count = 0;
+  int held_acked_before = 0;            // of those, acknowledged once before the release
+
+  // The requester keeps cfg_req high through a port reset (with both, the main reset falls with it and
+  // sometimes ends well after it). Whatever happened before the reset, the request still high at the
+  // release is a new access: one cfg_ack after the release, and its data takes effect after both resets.
+  task automatic held_through_reset(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                    input int fall_cycle, input bit both, input int main_cycles,
+                                    output logic [31:0] rdata);
+    int acks;
+    int acks_at_release;
+    int n;
+    int resets;
+    rdata = 'x;
+    cfg_abort = 0;
+    repeat (8) @(posedge cfg_clk);
+    #(0.1 * cfg_period);
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_op_write = write;
+    acks = ack_pulses;
+    resets = rst_out_count;
+
+    // resets
+    repeat (fall_cycle) @(posedge cfg_clk);
+    #((0.05 + ($urandom % 90) / 100.0) * cfg_period);
+    cfg_rst_n = 1'b0;
+    if (both)
+      fork
+        begin
+          rst_n = 1'b0;
+          #(main_cycles * clk_period);
+          rst_n = 1'b1;
+        end
+      join_none
+    #((4.05 + ($urandom % 90) / 100.0) * cfg_period);
+    cfg_rst_n = 1'b1;
+    acks_at_release = ack_pulses;
+    held_count++;
+    if (acks_at_release != acks)
+      held_acked_before++;
+    if (acks_at_release - acks > 1)
+      fail($sformatf("%0d cfg_ack pulses before the release of a request held through a port reset",
+                     acks_at_release - acks));
+
+    // the new access
+    n = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++n > CFG_TIMEOUT) begin
+        fail($sformatf("no cfg_ack for a %s of %04h held through a reset", write ? "write" : "read", addr));
+        break;
+      end
+    end while (cfg_ack !== 1'b1);
+    if (both && cfg_ack === 1'b1 && (rst_n !== 1'b1 || rst_high_edges < 3))
+      fail($sformatf("cfg_ack for a %s of %04h held through both resets came before the main reset ended",
+                     write ? "write" : "read", addr));
+    rdata = cfg_rdata;
+    repeat ($urandom % 4) @(posedge cfg_clk);
+    #(0.1 * cfg_period);
+    cfg_req = 1'b0;
+    n = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++n > CFG_TIMEOUT) begin
+        fail("cfg_ack did not fall after a request held through a reset");
+        break;
+      end
+    end while (cfg_ack !== 1'b0);
+    repeat (20) @(posedge cfg_clk);
+    if (both && rst_out_count != resets + 1)
+      fail("the main reset did not take hold");
+    if (ack_pulses - acks_at_release != 1)
+      fail($sformatf("%0d cfg_ack pulses after the release of a %s of %04h held through a port reset",
+                     ack_pulses - acks_at_release, write ? "write" : "read", addr));
   endtask
 
   task automatic run_port_resets(input bit both);
@@ -1465,6 +1617,42 @@ module vdu_tb;
       for (int i = 0; i < 8; i++)
         reset_while_held(i[0], i / 2);
 
+    // requests held high through the reset, a CONFIG write and a CONFIG read in each cycle
+    drain();
+    for (int write = 0; write < 2; write++) begin
+      for (int fall_cycle = 0; fall_cycle <= length; fall_cycle++) begin
+        int code;
+        int main_cycles;
+        // both resets return CONFIG to 3, so the write must differ from it
+        code = both ? $urandom % 3 : (int'(nd_now) + 1 + ($urandom % 3)) % 4;
+        main_cycles = (fall_cycle % 2) ? 30 + $urandom % 20 : 4;
+        held_through_reset(write[0], ADDR_CONFIG, 32'(code), fall_cycle, both, main_cycles, data);
+        if (write)
+          nd_now = 2'(code);
+        else if (data !== 32'(nd_now))
+          fail($sformatf("CONFIG read held through a %s reset returned %08h, CONFIG is %0d",
+                         both ? "port and main" : "port", data, nd_now));
+        reg_expect(ADDR_CONFIG, 32'(nd_now), $sformatf("CONFIG after a %s held through a reset from cycle %0d",
+                                                      write ? "write" : "read", fall_cycle));
+        reg_expect(ADDR_VERSION, version_word, "VERSION after a request held through a reset");
+      end
+    end
+    $display("requests held through the reset: %0d, %0d of them acknowledged before it", held_count,
+             held_acked_before);
+    send_random_detection();
+    drain();
+
+    // ECO revision: all ones into CHANNEL_BLANK through both resets, cleared again before traffic
+    if (both && revision == 8'h02) begin
+      for (int i = 0; i < 2; i++) begin
+        held_through_reset(1'b1, ADDR_BLANK, 32'h0000_0FFF, i ? length - 1 : 1, 1'b1, i ? 30 : 4, data);
+        blank_now = 12'hFFF;
+        check_blank("write held through both resets");
+        set_blank(12'h000);
+        check_blank("cleared after the held write");
+      end
+    end
+
     // traffic through a register port reset
     fork
       begin
@@ -1480,7 +1668,7 @@ module vdu_tb;
             cfg_reset_pulse(7.3);
           join
           cfg_abort = 0;
-          reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, "VERSION in traffic after cfg reset");
+          reg_expect(ADDR_VERSION, version_word, "VERSION in traffic after cfg reset");
         end
       end
     join
@@ -1590,7 +1778,7 @@ module vdu_tb;
     if (kind == 1 && !((verdict >= 0 && data === 32'(old_code)) || (verdict <= 0 && data === 32'd3)))
       fail($sformatf("%s returned %08h with CONFIG at %0d, served %s a reset %0d cycles after it",
                      what, data, old_code, expected_text, margin));
-    reg_expect(ADDR_VERSION, {24'h5644_01, 8'(lanes)}, $sformatf("VERSION after a %s across a main reset", what));
+    reg_expect(ADDR_VERSION, version_word, $sformatf("VERSION after a %s across a main reset", what));
     if (kind == 2) begin
       reg_read(ADDR_DROPPED, value);
       if (!((verdict >= 0 && value === 32'(model_dropped)) ||
@@ -1708,6 +1896,467 @@ module vdu_tb;
     end
   endtask
 
+  // RUN: CHANNEL BLANKING
+  // Masks are written with the queue empty, except where a run fixes the order of a write and the
+  // first pass starts from the ports.
+  function automatic logic [11:0] random_mask(input logic [11:0] other);
+    logic [11:0] mask;
+    do
+      mask = 12'($urandom);
+    while (mask == 12'h000 || mask == other);
+    return mask;
+  endfunction
+
+  // channels whose result tells the mask from each of the others
+  function automatic logic [383:0] telling_channels(input logic [63:0] header, input logic [11:0] mask,
+                                                    input logic [11:0] others [$]);
+    logic [383:0] chans;
+    logic [63:0] word;
+    bit distinct;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      chans = random_channels(header, nd_now);
+      word = golden_blank(header, chans, nd_now, mask);
+      distinct = 1;
+      foreach (others[i])
+        if (golden_blank(header, chans, nd_now, others[i]) === word)
+          distinct = 0;
+      if (distinct)
+        return chans;
+    end
+    fail($sformatf("no detection found whose result tells mask %03h from the others", mask));
+    return chans;
+  endfunction
+
+  task automatic blank_start();
+    reg_expect(ADDR_VERSION, {16'h5644, 8'h02, 8'(lanes)}, "VERSION of the ECO revision");
+    reg_expect(ADDR_BLANK, 32'h0, "CHANNEL_BLANK reset value");
+  endtask
+
+  task automatic blank_finish();
+    set_blank(12'h000);
+    check_blank("cleared at the end");
+    for (int i = 0; i < 3; i++)
+      send_random_detection();
+    drain();
+    reg_expect(ADDR_VERSION, {16'h5644, 8'h02, 8'(lanes)}, "VERSION after the blanking writes");
+  endtask
+
+  // BLANKING RUNS OF THE ECO REVISION
+  // Verilator inlines every task that waits, and these runs took its build of the bench from
+  // 9 to 69 MB of C++ and about 45 minutes. They are compiled only where VDU_BLANK_RUNS is
+  // defined, by the ECO's own bench target.
+`ifdef VDU_BLANK_RUNS
+  task automatic run_blank_single();
+    logic [63:0] header;
+    logic [383:0] chans;
+    logic [11:0] singles [$];
+    logic [11:0] others [$];
+    watchdog_cycles = 40000 * passes;
+    ready_mode = 0;
+    blank_start();
+    for (int c = 0; c < 12; c++)
+      singles.push_back(12'(1 << c));
+
+    for (int c = 0; c < 12; c++) begin
+      set_nd(c % 4);
+      set_blank(singles[c]);
+      check_blank($sformatf("channel %0d blanked", c));
+      ready_mode = (c % 2) ? 2 : 0;
+      ready_percent = 70;
+
+      // results that tell channel c from no blanking and from every other single channel
+      others = singles;
+      others[c] = 12'h000;
+      for (int i = 0; i < 3; i++) begin
+        header = random_header();
+        send_detection(header, telling_channels(header, singles[c], others));
+      end
+
+      // the blanked channel alone carries a signal
+      header = random_header();
+      chans = '0;
+      chans[32 * c +: 32] = {16'h4000 | 16'($urandom), 16'h8000 | 16'($urandom)};
+      send_detection(header, chans);
+      wait_results(4000);
+    end
+    ready_mode = 0;
+    blank_finish();
+  endtask
+
+  task automatic run_blank_all();
+    logic [63:0] header;
+    logic [383:0] chans;
+    logic [63:0] word;
+    logic [63:0] flat;
+    logic [11:0] mask;
+    logic [11:0] others [$];
+    int k;
+    watchdog_cycles = 60000 * passes;
+    ready_mode = 0;
+    blank_start();
+
+    // every channel blanked: range, u of fold 0 and zeros, which checks the bench model too
+    for (int code = 0; code < 4; code++) begin
+      set_nd(code);
+      set_blank(12'hFFF);
+      check_blank($sformatf("every channel blanked, ND_CODE %0d", code));
+      for (int i = 0; i < 6; i++) begin
+        header = random_header();
+        chans = random_channels(header, nd_now);
+        if (i == 0)
+          for (int c = 0; c < 12; c++)
+            chans[32 * c +: 32] = 32'h8000_7FFF;
+        k = int'(header[23:16]) & ((32 << code) - 1);
+        flat = {5'd0, 17'd0, 17'd0, 5'd0, 10'(k), header[9:0]};
+        word = golden_blank(header, chans, nd_now, 12'hFFF);
+        if (word !== flat)
+          fail($sformatf("bench model gives %s with every channel blanked, expected %s", describe(word),
+                         describe(flat)));
+        send_detection(header, chans);
+      end
+      wait_results(4000);
+    end
+
+    // every channel but one, told from its neighbours
+    for (int c = 0; c < 12; c++) begin
+      set_nd($urandom % 4);
+      mask = 12'hFFF & ~12'(1 << c);
+      set_blank(mask);
+      check_blank($sformatf("every channel but %0d blanked", c));
+      others = '{12'h000, 12'hFFF, 12'hFFF & ~12'(1 << ((c + 1) % 12)), 12'hFFF & ~12'(1 << ((c + 11) % 12))};
+      for (int i = 0; i < 2; i++) begin
+        header = random_header();
+        send_detection(header, telling_channels(header, mask, others));
+      end
+      wait_results(4000);
+    end
+
+    // every channel blanked in back-to-back traffic with results held back at random
+    set_nd($urandom % 4);
+    set_blank(12'hFFF);
+    ready_mode = 2;
+    ready_percent = 50;
+    gap_percent = 20;
+    for (int i = 0; i < 40; i++)
+      send_random_detection();
+    gap_percent = 0;
+    drain();
+    ready_mode = 0;
+    blank_finish();
+  endtask
+
+  // A write meets detection A, whose last beat is accepted in an empty unit, at a serving edge swept
+  // from before A's first pass to the end of its slot. The bench puts the serving edge at the third clk
+  // edge after the cfg_clk edge that takes cfg_req, and A's first pass at the edge after its last beat.
+  // A keeps the old mask if the write is served at or after that edge, and B, sent after cfg_ack, takes
+  // the new one. Either mask is accepted for A where the cfg_clk edge meets a clk edge.
+  task automatic run_blank_write_slot();
+    logic [63:0] header_a;
+    logic [63:0] header_b;
+    logic [383:0] chans_a;
+    logic [383:0] chans_b;
+    logic [11:0] old_mask;
+    logic [11:0] new_mask;
+    logic [11:0] others [$];
+    logic [31:0] unused;
+    expect_t     e;
+    bit          done;
+    bit          edges_meet;
+    longint      serve_cycle;
+    longint      start_cycle;
+    longint      base_commits;
+    int          last_offset;
+    int          kept = 0;
+    int          took = 0;
+    int          either = 0;
+    int          in_slot = 0;
+    int          same_edge = 0;
+    int          edge_before = 0;
+    int          first_pass = 0;            // two lanes: served between the starts of the passes
+    watchdog_cycles = 60000 * passes;
+    ready_mode = 0;
+    blank_start();
+    last_offset = cycles_per_det - 4;
+
+    // the offsets around the first pass in three rounds, the rest of the slot once
+    for (int round = 0; round < 3; round++) begin
+      for (int offset = 0; offset <= (round == 0 ? last_offset : 8); offset++) begin
+        old_mask = random_mask(12'h000);
+        new_mask = random_mask(old_mask);
+        set_nd($urandom % 4);
+        set_blank(old_mask);
+        header_a = random_header();
+        others = '{new_mask};
+        chans_a = telling_channels(header_a, old_mask, others);
+        header_b = random_header();
+        others = '{old_mask};
+        chans_b = telling_channels(header_b, new_mask, others);
+        // a cfg_clk cycle is three clk cycles, so each round puts A at another clk edge of it
+        repeat (6) @(posedge cfg_clk);
+        repeat (1 + round) @(posedge clk);
+        base_commits = commits;
+        serve_cycle = 0;
+        edges_meet = 0;
+
+        fork
+          send_detection(header_a, chans_a);
+          begin
+            wait (frame_open);
+            repeat (offset) @(posedge clk);
+            cfg_quick = 1;
+            cfg_access(1'b1, ADDR_BLANK, {20'($urandom), new_mask}, unused, done);
+            cfg_quick = 0;
+            blank_now = new_mask;
+            wait (commits == base_commits + 1);
+            send_detection(header_b, chans_b);
+          end
+          begin
+            wait (cfg_req === 1'b1);
+            @(posedge cfg_clk);
+            serve_cycle = cycle + 3;
+            edges_meet = near_clk_edge();
+            wait (commits == base_commits + 1);
+            if (expected.size() != 1) begin
+              fail($sformatf("%0d detections queued when A's mask is decided", expected.size()));
+            end else begin
+              start_cycle = longint'(expected[0].t_last) + 1;
+              if (edges_meet) begin
+                e = expected[0];
+                e.alt_valid = 1;
+                e.alt_word = golden_blank(e.header, e.chans, e.nd_code, new_mask);
+                expected[0] = e;
+                either++;
+              end else if (serve_cycle >= start_cycle) begin
+                kept++;
+              end else begin
+                void'(remask(0, new_mask));
+                took++;
+              end
+              if (!edges_meet && serve_cycle == start_cycle)
+                same_edge++;
+              if (!edges_meet && serve_cycle == start_cycle - 1)
+                edge_before++;
+              if (!edges_meet && serve_cycle > start_cycle && serve_cycle < start_cycle + cycles_per_det)
+                in_slot++;
+              if (!edges_meet && passes == 2 && serve_cycle > start_cycle && serve_cycle <= start_cycle + 32)
+                first_pass++;
+            end
+          end
+        join
+        if (!done)
+          fail("the CHANNEL_BLANK write during a slot did not complete");
+        wait_results(4000);
+        check_blank("after the write during a slot");
+      end
+    end
+
+    $display("writes during a slot: A kept the old mask %0d times, took the new one %0d times, either %0d",
+             kept, took, either);
+    $display("served at A's first pass %0d times, one edge before it %0d times, inside its slot %0d times",
+             same_edge, edge_before, in_slot);
+    if (passes == 2)
+      $display("served after the first pass started and before the second %0d times", first_pass);
+    if (same_edge == 0 || edge_before == 0 || in_slot == 0 || (passes == 2 && first_pass == 0))
+      fail("the sweep missed the edge of A's first pass or its slot");
+    blank_finish();
+  endtask
+
+  // With res_ready low and four results in the egress FIFO no first pass starts, so writes made in that
+  // state reach every queued detection and none of the four results. Two writes are made, and the
+  // queued detections take the second. Two more detections wait at the port when the queue is full.
+  task automatic run_blank_queue_full();
+    logic [11:0] old_mask;
+    logic [11:0] first_mask;
+    logic [11:0] new_mask;
+    logic [31:0] status;
+    longint      base_commits;
+    longint      results_before;
+    int          queued;
+    int          changed;
+    watchdog_cycles = 90000 * passes;
+    blank_start();
+
+    for (int fill = 0; fill < 2; fill++) begin
+      queued = fill ? QUEUE_DEPTH : 8;
+      old_mask = random_mask(12'h000);
+      first_mask = random_mask(old_mask);
+      do
+        new_mask = random_mask(first_mask);
+      while (new_mask == old_mask);
+      ready_mode = 0;
+      set_nd($urandom % 4);
+      set_blank(old_mask);
+      ready_mode = 1;
+      base_commits = commits;
+      fork
+        begin
+          for (int i = 0; i < queued + EGRESS_DEPTH + 2 * fill; i++)
+            send_random_detection();
+        end
+        begin
+          wait (commits >= base_commits + queued + EGRESS_DEPTH);
+          if (fill)
+            wait (ready_low_run > 400);
+          else
+            repeat (40 + 64 * passes * EGRESS_DEPTH) @(posedge clk);
+          reg_expect(ADDR_STATUS, {13'h0, 3'(EGRESS_DEPTH), 7'h0, 9'(queued)}, "STATUS before the write");
+          results_before = total_results;
+          reg_write(ADDR_BLANK, {20'($urandom), first_mask});
+          reg_write(ADDR_BLANK, {20'($urandom), new_mask});
+          reg_expect(ADDR_STATUS, {13'h0, 3'(EGRESS_DEPTH), 7'h0, 9'(queued)}, "STATUS after the write");
+          if (total_results != results_before)
+            fail("results taken while res_ready was low");
+          if (expected.size() != queued + EGRESS_DEPTH)
+            fail($sformatf("%0d detections expected with %0d queued", expected.size(), queued));
+          changed = remask(EGRESS_DEPTH, new_mask);
+          blank_now = new_mask;
+          $display("write with %0d queued: mask %03h to %03h (via %03h) changes %0d results", queued,
+                   old_mask, new_mask, first_mask, changed);
+          if (changed < queued / 2)
+            fail($sformatf("only %0d of %0d queued detections tell the two masks apart", changed, queued));
+          check_blank("write with the egress FIFO full");
+          ready_mode = 2;
+          ready_percent = 60;
+        end
+      join
+      drain();
+    end
+    ready_mode = 0;
+    blank_finish();
+  endtask
+
+  task automatic run_blank_reset();
+    logic [63:0] header;
+    logic [11:0] mask;
+    logic [11:0] others [$];
+    watchdog_cycles = 40000 * passes;
+    ready_mode = 0;
+    blank_start();
+
+    // a main reset clears the field and loses the queued detections with their mask
+    mask = random_mask(12'h000);
+    set_blank(mask);
+    check_blank("before a main reset");
+    ready_mode = 1;
+    for (int i = 0; i < 6; i++)
+      send_random_detection();
+    idle(20);
+    main_reset_pulse(0.3 * clk_period);
+    repeat (6) @(posedge clk);
+    ready_mode = 0;
+    if (blank_now != 12'h000)
+      fail("main reset not seen by the bench");
+    check_blank("after a main reset");
+    others = '{mask};
+    header = random_header();
+    send_detection(header, telling_channels(header, 12'h000, others));
+    wait_results(4000);
+
+    // a write served first after the reset reaches the first detection
+    set_blank(mask);
+    main_reset_pulse(0.6 * clk_period);
+    repeat (6) @(posedge clk);
+    mask = random_mask(mask);
+    set_blank(mask);
+    check_blank("written after a main reset");
+    others = '{12'h000};
+    header = random_header();
+    send_detection(header, telling_channels(header, mask, others));
+    wait_results(4000);
+
+    // the port reset alone leaves it, also with detections queued
+    cfg_reset_pulse(7.3);
+    cfg_abort = 0;
+    check_blank("after a port reset");
+    ready_mode = 1;
+    for (int i = 0; i < 6; i++) begin
+      header = random_header();
+      send_detection(header, telling_channels(header, mask, others));
+    end
+    cfg_reset_pulse(3.1);
+    cfg_abort = 0;
+    ready_mode = 0;
+    wait_results(4000);
+    check_blank("after a port reset with detections queued");
+
+    // both resets clear it
+    fork
+      main_reset_pulse(0.5 * clk_period);
+      cfg_reset_pulse(2.3);
+    join
+    cfg_abort = 0;
+    repeat (6) @(posedge clk);
+    check_blank("after both resets");
+    others = '{mask};
+    header = random_header();
+    send_detection(header, telling_channels(header, 12'h000, others));
+    wait_results(4000);
+    blank_finish();
+  endtask
+
+  // Cases from the reference model, grouped by ND_CODE and mask: each is checked against the bench
+  // model and then sent, with the mask written while the unit is empty.
+  localparam int BLANK_CASE_MAX = 256;
+  logic [63:0] blank_det [0:7 * BLANK_CASE_MAX - 1];
+  logic [63:0] blank_res [0:BLANK_CASE_MAX - 1];
+  logic [15:0] blank_set [0:BLANK_CASE_MAX - 1];
+
+  task automatic run_blank_cases();
+    logic [383:0] chans;
+    logic [63:0] model_word;
+    logic [1:0] code;
+    logic [11:0] mask;
+    int count;
+    int lines;
+    int settings;
+    watchdog_cycles = 100000 * passes;
+    ready_mode = 0;
+    blank_start();
+
+    foreach (blank_det[i]) blank_det[i] = '1;
+    foreach (blank_res[i]) blank_res[i] = '1;
+    foreach (blank_set[i]) blank_set[i] = '1;
+    $readmemh("tests/cases/blank_det.hex", blank_det);
+    $readmemh("tests/cases/blank_res.hex", blank_res);
+    $readmemh("tests/cases/blank_set.hex", blank_set);
+    lines = 0;
+    while (lines < 7 * BLANK_CASE_MAX && blank_det[lines] !== '1)
+      lines++;
+    count = 0;
+    while (count < BLANK_CASE_MAX && blank_res[count] !== '1)
+      count++;
+    settings = 0;
+    while (settings < BLANK_CASE_MAX && blank_set[settings] !== '1)
+      settings++;
+    if (count == 0 || lines != 7 * count || settings != count) begin
+      fail($sformatf("blank case files: %0d results, %0d beats, %0d settings", count, lines, settings));
+      return;
+    end
+    $display("blank case files: %0d detections", count);
+
+    for (int d = 0; d < count; d++) begin
+      code = blank_set[d][13:12];
+      mask = blank_set[d][11:0];
+      for (int b = 0; b < 6; b++)
+        chans[64 * b +: 64] = blank_det[7 * d + 1 + b];
+      model_word = golden_blank(blank_det[7 * d], chans, code, mask);
+      if (model_word !== blank_res[d])
+        fail($sformatf("bench model and blank_res.hex differ at detection %0d (mask %03h): %s against %s", d,
+                       mask, describe(model_word), describe(blank_res[d])));
+      if (code != nd_now || mask != blank_now) begin
+        wait_results(4000);
+        if (code != nd_now)
+          set_nd(code);
+        if (mask != blank_now)
+          set_blank(mask);
+      end
+      send_detection(blank_det[7 * d], chans);
+    end
+    drain();
+    blank_finish();
+  endtask
+`endif
+
   // MAIN
   initial begin
     #0;
@@ -1725,6 +2374,14 @@ module vdu_tb;
       "handshake_reset": run_handshake_reset();
       "gaps":         run_gaps();
       "cases":        run_cases();
+`ifdef VDU_BLANK_RUNS
+      "blank_single": run_blank_single();
+      "blank_all":    run_blank_all();
+      "blank_write_slot": run_blank_write_slot();
+      "blank_queue_full": run_blank_queue_full();
+      "blank_reset":  run_blank_reset();
+      "blank_cases":  run_blank_cases();
+`endif
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
