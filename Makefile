@@ -8,7 +8,7 @@ CHECK_DIR := $(LAYOUT_DIR)/check
 FLOW_SETTINGS := flow/settings.tcl
 SDC_FILES := $(FLOW_SDC) $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE ci function docs check-slack equiv-placed check-route equiv-routed signoff
+.PHONY: floorplan place early check-floorplan check-floorplan-fails picture clean FORCE ci function eco-function docs check-slack equiv-placed check-route equiv-routed signoff
 
 floorplan: $(LAYOUT_DIR)/grid.odb
 
@@ -101,6 +101,10 @@ function:
 	LANES=2 tools/sim_bench.sh
 
 # DOCUMENTS
+# The ECO revision's RTL with the base testbench, in the sign-off's checks.
+eco-function: build/eco/rtl.done
+	signoff run signoff/vdu.toml -D variant=eco -j 8 --only lock,design,bench --out build/ci/eco-function
+
 docs:
 	@mkdir -p build/doc
 	for file in $(wildcard doc/*.rst runs/*.rst); do \
@@ -139,8 +143,9 @@ signoff: gds eco-gds
 	$(MAKE) eco-checks || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a step above failed"; fi; exit $$status
 
-ci: function docs place check-slack check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-	x-check x-check-fails early gds check-route equiv-routed
+ci: function eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
+	scan-shift-fails x-check x-check-fails early gds check-route equiv-routed eco-bench eco \
+	eco-check-route eco-equiv-routed
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
@@ -154,7 +159,8 @@ $(eval $(call layout_stage,cts,detail_place,$(SDC_FILES),cts.odb))
 $(eval $(call layout_stage,cts_repair,cts,$(SDC_FILES),cts_repair.odb))
 $(eval $(call layout_stage,global_route,cts_repair,$(SDC_FILES),global_route.odb))
 $(eval $(call layout_stage,detail_route,global_route,$(SDC_FILES),detail_route.odb))
-$(eval $(call layout_stage,finish,detail_route,$(SDC_FILES),final.odb))
+$(eval $(call layout_stage,route_repair,detail_route,$(SDC_FILES),route_repair.odb))
+$(eval $(call layout_stage,finish,route_repair,$(SDC_FILES),final.odb))
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 

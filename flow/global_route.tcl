@@ -20,6 +20,10 @@ set_max_transition $repair_max_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Timing repair can leave a long wire behind a small buffer it added, once on a tied reset
+# net with 2.7 ns of slew at the sign-off, so the limits are repaired once more after it.
+repair_design
 detailed_placement
 global_route -end_incremental
 

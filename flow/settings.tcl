@@ -397,7 +397,7 @@ set macro_delay_limit 20
 
 # TIMING REPAIR
 set hold_margin 0.1                      ;# hold into the SRAMs needs it
-set repair_setup_margin 0.2              ;# ns, for the routes to come
+set repair_setup_margin 0.35             ;# ns: the sign-off's maximum RC read 0.14 ns below our extraction
 
 # ROUTING
 set min_signal_layer Metal2
@@ -405,6 +405,11 @@ set max_signal_layer Metal5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                    ;# percent
 set route_iterations 64
+
+# ROUTE REPAIR
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set tie_wire_limit 800.0                 ;# um of routed wire on a tied net before its pins get own ties
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

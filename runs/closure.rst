@@ -1,6 +1,6 @@
-=========================
+==========================
 Closure of the routed base
-=========================
+==========================
 
 Route-1 passed the sign-off command, but two of our own checks missed and
 the frozen tree had no guaranteed room for the blanking ECO. The runs below
@@ -107,6 +107,33 @@ rules), and is listed in ``signoff/pending`` with the copies' figure as the
 best one reached. The plan's figure came from the setup slack left on the
 lane paths at placement; the sign-off judges setup and hold with the real
 skew.
+
+Sign-off misses of the first rebuild
+====================================
+
+The first sign-off of the new tree (route-2.16 rebuilt) failed two checks
+that the flow's own figures had passed::
+
+    FAIL  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.089036 ns (at least 0), g_lane[2].u_lane.u_fft.u_stage3.op_re[1]$_DFF_P_/Q
+        to g_lane[2].u_lane.u_fft.u_stage3.product_re[31]$_DFF_P_/D; 4 of 33466 endpoints miss
+    FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 54 pins over; worst u_header_queue.g_entry[136].entry_data[12]$_DFF_P_/RESET_B
+        2.737 ns (at most 2.507)
+
+- **Setup.** The flow's extraction is the nominal one, and the sign-off's
+  maximum RC puts 12% more capacitance on every wire: the flow read +0.049 ns
+  where the sign-off read -0.089 ns. The repair margin went from 0.2 to
+  0.35 ns, and the sign-off's slack check then passed (flow +0.136 ns).
+- **Slew on tied reset pins.** Synthesis ties the reset pins of all 15,452
+  registers without a reset to one cell, and repair builds a tree of buffers
+  and inverters under it across the die. Some of its nets run round a row of
+  macros once routed: ``net1675`` had 2,276 um of wire behind a
+  ``sg13g2_buf_1``. A repair after timing repair did not see it, since the
+  global route's estimate does not hold the detour. A route repair stage now
+  gives every pin of a tied net with more than 800 um of routed wire a tie
+  cell of its own beside it (1,911 tie cells, 459 repeaters removed) and
+  routes the changed nets again, with 0 router markers.
 
 Room for the ECO
 ================
