@@ -1942,9 +1942,9 @@ module vdu_tb;
   endtask
 
   // BLANKING RUNS OF THE ECO REVISION
-  // Verilator inlines every task that waits, and these runs took its build of the bench from
-  // 9 to 69 MB of C++ and about 45 minutes. They are compiled only where VDU_BLANK_RUNS is
-  // defined, by the ECO's own bench target.
+  // The sign-off's simulator inlines every task that waits, and these runs took its build of
+  // the bench from 9 to 69 MB of C++ and about 45 minutes. They are compiled only where
+  // VDU_BLANK_RUNS is defined, by the ECO's own bench target.
 `ifdef VDU_BLANK_RUNS
   task automatic run_blank_single();
     logic [63:0] header;
