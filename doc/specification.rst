@@ -792,24 +792,14 @@ Timing room
 -----------
 
 The ECO adds these paths, and the routed base keeps room for them. The
-figures below are the flow's, on the routed base and on the ECO's layout
-(route-2 and eco-1 in runs/), in functional mode at the slow corner for setup
-and the fast corner for hold.
-
-=====================================  ====================  ====================
-endpoint                               base                  ECO
-=====================================  ====================  ====================
-``hold_wdata`` (from ``cfg_wdata``)    +9.080 / +0.114 ns    +8.866 / +0.065 ns
-``tag_c_select`` (select gate)         +5.725 / +0.132 ns    +4.959 / +0.177 ns
-``rdata_hold`` (read-back)             +1.220 / +0.264 ns    +0.419 / +0.283 ns
-``blank_mask`` (field write)           (new)                 +3.356 / +0.334 ns
-``slot_blank`` (field to slot copy)    (new)                 +4.955 / +0.182 ns
-=====================================  ====================  ====================
-
-The read-back costs most, because the decode of 0x0014 and the ``a21o`` add
-about 0.8 ns to the read data path from ``hold_addr``. The routed clock check
-requires at least 0.4 ns of setup slack at ``tag_c_select``, ``rdata_hold``
-and ``nd_code`` on the base, one gate and its wire. Filling the leaves below
-the three gates moves their mean insertion delay at the slow corner by
-+0.009 ns (holding gate), +0.016 ns (rdata gate) and +0.033 ns (info gate),
-well inside the skew of the tree.
+routed clock check of route-2 reads, at the slow corner in functional mode,
++5.717 ns of setup slack at ``tag_c_select`` (where the select gate goes),
++1.632 ns at ``rdata_hold`` (the read-back) and +5.328 ns at ``nd_code``
+(loaded like the field), against the 0.4 ns it requires for one gate and its
+wire. On an earlier build of the same scripts the ECO took about 0.65 ns of
+the read-back's slack (decode of 0x0014 and the ``a21o``) and 0.8 ns at
+``tag_c_select``, and its new flops kept more than 3 ns of setup and 0.05 ns
+of hold. The ECO's sign-off (eco-1) passes setup and hold in both modes with
+the same worst slacks as the base, which lie in the lanes and the header
+queue (timing record of route-2 in runs/). Filling the leaves below the
+three gates moved their mean insertion delay by less than 0.02 ns.

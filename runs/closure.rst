@@ -89,8 +89,8 @@ non-default rule on every level gave 0.555 ns and none gave 0.341 ns.
 ========================  ==========  ==========  ==========  ==========
 figure                    route-1     route-2.1   route-2.10  route-2
 ========================  ==========  ==========  ==========  ==========
-clk skew at slow          0.330 ns    0.435 ns    0.312 ns    0.352 ns
-clk skew at fast          0.152 ns    0.273 ns    0.177 ns    0.177 ns
+clk skew at slow          0.330 ns    0.435 ns    0.312 ns    0.417 ns
+clk skew at fast          0.152 ns    0.273 ns    0.177 ns    0.234 ns
 insertion at slow         2.81 ns     2.90 ns     2.78 ns     2.78 ns
 clock nets detoured       0           2           0           0
 macro lead at slow (ns)   0.76-0.83   0.74-0.90   0.73-0.81   0.74-0.79

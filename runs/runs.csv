@@ -21,3 +21,5 @@ route-2.13,a4861aa with trial scripts,GDS,+0.155,0.000,+0.055,0,0,,"gates moved 
 route-2.14,a4861aa with trial scripts,GDS,+0.120,0.000,+0.043,0,0,,"channel branches alone with the sized lead loop aiming 0.08 ns high: skew 0.383 ns, macro lead 0.949 ns at slow"
 route-2.15,a4861aa with trial scripts,GDS,+0.013,0.000,+0.061,0,0,,"channel branches with route-1's tree settings (600 um, no skew bound): skew 0.479 ns, insertion 3.021 ns"
 route-2.16,a4861aa with trial scripts,GDS,+0.049,0.000,+0.028,0,0,,"channel branches, skew bound, 1000 um, lead loop aiming at 0.8 ns: skew 0.352 ns, all other clock checks pass; adopted"
+route-2,111c656,GDS,+0.040,0.000,+0.013,0,0,2218285,"the base, rebuilt from a clean checkout: SIGNOFF PASS; clk skew 0.417 ns at slow (open); 1,911 tie cells from the route repair"
+eco-1,111c656,GDS,+0.040,0.000,+0.013,0,0,2221380,"blanking ECO on route-2: SIGNOFF PASS; 100 cells added, none moved, resized or removed"

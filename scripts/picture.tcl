@@ -5,7 +5,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $layout_dir/final.def
 set die [box_um [[ord::get_db_block] getDieArea]]
-set picture_width 1000                   ;# pixels; narrower pictures leave the cells out
+set picture_width 800                    ;# pixels; narrower pictures leave the cells out
 
 # Cells, macros, pins and the wires on Metal2 to Metal4, without fill, the supply grid and the
 # instance names. The Metal5 wires cover the whole die at this scale.

@@ -1,0 +1,39 @@
+======================
+Release run of 111c656
+======================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of commit
+111c656 with an empty build folder. It synthesized both revisions, built the
+base to GDS (route-2), ran the ECO stage on it (eco-1), gave each revision the
+whole sign-off and then ran our own checks. It took about 60 minutes with
+twelve sign-off jobs, and wrote the figures now in ``runs/signoff.csv``.
+
+Sign-off verdicts::
+
+    SIGNOFF PASS vdu-base: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS vdu-eco: 30 passed; not applicable: lock, levels, faults, record
+
+Lock is not applicable outside the project's working copy, and record because
+the run wrote the record. The ECO's frozen check passed with its ports, pins,
+pin order, outline, placement and clock tree against route-2, and its goal
+on added plus moved cells (100 of at most 250).
+
+Our own checks on the base::
+
+    OPEN clk skew at slow 0.417 ns (insertion 2.380 to 2.797 ns) (listed as clock_skew)
+    PASS clk skew at fast 0.234 ns (insertion 1.103 to 1.337 ns)
+    PASS macro lead at slow 0.761 to 0.826 ns (at least 0.69)
+    PASS below u_cfg_port.u_hold_gate.u_cell 13 free leaf slots (at least 10)
+    PASS below u_regs.u_rdata_gate.u_cell 32 free leaf slots (at least 12)
+    PASS below u_read_sequencer.u_info_gate.u_cell 20 free leaf slots (at least 12)
+    All clock checks passed but 1 open ones listed in signoff/pending
+    the clock check failed on the placed layout, as it must
+    PASS router_drc: no marker
+    XCHECK PASS: 57 signals known in 210 clk cycles from reset, 200 after both, 12 memory probes
+
+The scan shift passed on all sixteen chains of both revisions, and the ECO's
+clock check, router check, four-state check and equivalence check passed as
+listed in the ECO's record. The FAIL lines of the log are those of the checks
+that must fail on a bad input (the placed layout, a report with a marker).
+
+``signoff run --release`` was not run, because the clock skew stays open.

@@ -8,74 +8,98 @@ flat block in IHP SG13G2 at 150 MHz, with about 100,000 standard cells and
 twelve 256x32 single-port SRAMs that queue up to 256 detections. Four lanes
 process one detection every 32 cycles.
 
-![Placed layout: SRAM field in facing pairs on the west side, header queue north and south of it, four lane bands to the east, fold selector and egress at the east edge](doc/vdu_placed.png)
+The block comes in two revisions built from this one repository. The base
+revision (VERSION revision 0x01) is the design as frozen. The ECO revision
+(0x02) adds receive-channel blanking: CHANNEL_BLANK at 0x0014 forces I and Q
+of each marked virtual channel to zero at the merged read stream. Its RTL is a
+patch in `eco/`, and its layout is a scripted ECO stage on the routed base.
 
-The picture is the placed design of run place-2 (commit eb3fc6c).
+![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
+
+The picture is the routed base of run route-2 (commit 111c656), drawn by
+`make picture`.
 
 ## Targets and results
 
-Figures come from commit e26810f (routed layout of run route-1 in
-`runs/runs.csv`); the RTL is frozen at commit 0c18741. On that commit the
-sign-off command gives **SIGNOFF PASS** (verdict lines in
-`runs/signoff_route1.txt`, figures in `runs/signoff.csv`). The block is still
-**not signed off** as a whole, because two of our own checks miss: the clock
-check reads 0.330 ns of skew at the slow corner against the clock plan's
-0.3 ns, and the router's own check leaves 12 Metal1 markers beside the macros
-(see Status).
+Figures come from the release run of commit 111c656, `make signoff` from a
+clean checkout, which rebuilt both revisions and gave **SIGNOFF PASS** for
+both `vdu-base` and `vdu-eco` (verdict lines in `runs/release.rst`, figures
+in `runs/signoff.csv`). The block is still **not signed off** as a whole,
+because one of our own checks stays open: the clock check reads 0.417 ns of
+skew at the slow corner against the clock plan's 0.3 ns (see Status). The
+RTL is frozen at commit 0c18741 (base) plus the patch in `eco/` (ECO).
 
-| target (specification) | measured | run |
+| target (specification) | base (route-2) | ECO (eco-1) |
 |---|---|---|
-| main clock 6.666 ns at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.040 ns (sign-off, extracted) | route-1 |
-| hold at the fast corner, 0.05 ns uncertainty | hold slack +0.038 ns (sign-off, extracted) | route-1 |
-| shift mode at 50 MHz | setup +5.79 ns, hold +0.038 ns | route-1 |
-| register port clock 20 ns, asynchronous | crossings bounded and listed; cfg_clk paths +8.2 ns | route-1 |
-| throughput, 32 cycles per detection at four lanes | 32.0 | bench workload |
-| latency at most 93 cycles (queue empty, four lanes) | 73 alone, 85 behind a running slot | bench latency |
-| two lanes: 64 cycles per detection, latency 125 | 64.0, 117 | bench at two lanes |
-| about 105,000 cells | 102,061 synthesized (97,799 logic cells) | route-1 |
-| outline 1.8:1, 62% starting utilization | die 2755.20 x 1527.12 um (4.208 mm2, 1.804:1), sized at 62%, 67.5% routed | route-1 |
-| port budgets 3.0 / 3.3 / 10 ns | met in both modes (sign-off sdc, slack, clocks) | route-1 |
-| static IR drop at most 3% per rail | 0.17% (2.0 mV), fed at the SoC strap crossings | route-1 |
-| DRC and LVS | 0 markers; LVS clean | route-1 |
-| equivalence, routed netlist against the RTL | proved (scan_en held at 0) | route-1, CI |
-| power on the workload | 171.9 mW | route-1 |
+| main clock 6.666 ns at the slow corner, 5% OCV, 0.2 ns uncertainty: setup | +0.040 ns | +0.040 ns |
+| hold at the fast corner, 0.05 ns uncertainty | +0.013 ns | +0.013 ns |
+| shift mode at 50 MHz: setup at slow / hold at fast | +5.147 / +0.013 ns | +5.130 / +0.013 ns |
+| register port clock 20 ns, asynchronous | crossings listed and bounded, sign-off crossings and constrained pass | same |
+| throughput, 32 cycles per detection at four lanes | 32.0 (bench workload) | 32.0 |
+| latency at most 93 cycles (queue empty, four lanes) | 73 alone, 85 behind a running slot | 73, 85 |
+| two lanes: 64 cycles per detection, latency 125 | 64.0, 117 (our bench run) | 64.0, 117 |
+| about 105,000 cells | 102,061 synthesized (97,799 logic), 127,994 placed | 103,250 synthesized, 128,094 placed |
+| outline 1.8:1, 62% starting utilization, die at most 4,207,600 um2 | 2755.20 x 1527.12 um (4,207,521 um2, 1.804:1), 68.3% routed | same outline, 68.4% |
+| port budgets 3.0 / 3.3 / 10 ns | met in both modes (sign-off sdc, slack, clocks) | same |
+| static IR drop at most 3% per rail | 0.19% (2.3 mV) | 0.19% |
+| DRC and LVS | 0 markers, LVS clean | 0 markers, LVS clean |
+| equivalence with the RTL | sign-off equiv and rtl pass; routed netlist proved (scan_en at 0) | same, against the patched RTL |
+| power on the workload | 172.4 mW | 172.4 mW |
+| coverage, mutants | 100% lines, 99.7% branches; 29 of 30, 19 of 20 control | 100%, 99.7%; 29 of 30, 19 of 20 |
+| ECO: at most 250 cells added or moved | | 100 added, 0 moved, 0 resized, 0 removed (242 nets rerouted) |
 
 ## Status
 
 Closed:
 
 - Specification, interface, review and integration notes in `doc/`, and a
-  bit-exact reference model in `model/`.
-- RTL at four lanes, frozen at commit 0c18741. Its self-checking testbench
-  (ten runs, at four and two lanes), the FFT unit test, coverage (100% of
-  lines, 99.7% of branches) and mutants (29 of 30, 19 of 20 in control logic).
-- Constraints of the functional and shift modes, and the flow from RTL to GDS
-  with scan chains, clock tree, macro clock lead, routing and fill.
-- Scan shift through all sixteen chains, and no unknown control output after
-  reset, on the placed netlist.
-- Equivalence of the routed netlist with the RTL.
+  bit-exact reference model with blanking in `model/`.
+- Base RTL at four lanes, frozen at commit 0c18741 with one change since: the
+  butterfly's tag mask is written `~(5'(D))`, which every reader of the RTL
+  takes alike, so the sign-off's register check needs no retimed registers.
+- The testbench passes unchanged on both revisions (eleven runs, at four and
+  two lanes), including a run that isolates a register access across a main
+  reset (review row D-1). The ECO adds six blanking runs (`make eco-bench`).
+- Flow from RTL to GDS with scan, a clock tree whose channel registers hang on
+  branches of their own, macro clock lead, routing, a route repair of long
+  tied nets and fill. The router's own check reports 0 markers.
+- The blanking ECO as a stage on the routed base: 100 cells added, none moved,
+  resized or removed, all 34 new flops on clock leaves that the base kept free
+  and in existing scan chains.
+- Equivalence of both routed netlists with their RTL, scan shift through all
+  sixteen chains and no unknown control output after reset, on both revisions.
+- Hand-off views of both revisions (`make views VARIANT=base|eco`), each read
+  back by `make check-views`.
 
 Open (listed in `signoff/pending`):
 
-- Clock skew at the slow corner 0.330 ns against the clock plan's 0.3 ns.
-- 12 Metal1 spacing markers of the router's own check beside the macros' pin
-  edges, which the sign-off's routing check and the DRC deck do not show.
-- Two mutants that reach no port (`runs/verification.rst`), and no bench run
-  that isolates the register handshake's double-service window
-  (`doc/design_review.rst`, row D-1).
-- The receive-channel blanking ECO.
+- Clock skew at the slow corner 0.417 ns against the clock plan's 0.3 ns
+  (0.234 ns at the fast corner), on both revisions. Copies of the header queue's clock gates
+  brought it to 0.312 ns, but the equivalence check cannot pair such copies,
+  so they were dropped (`runs/closure.rst`). The sign-off's timing, which uses
+  the real skew, passes.
+- Two mutants that reach no port and that the equivalence check neither proved
+  nor refuted in 1,200 s (`runs/verification.rst`).
+- The blanking runs are not part of the sign-off's bench, whose build they
+  would slow by about 45 minutes; the sign-off's coverage and mutants of the
+  ECO revision rest on the base runs.
+- `signoff run --release` was not run, since an item stays open.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off's function checks on the
-RTL, the model's self-test, the FFT unit test, the testbench at two lanes, the
-documents, the flow through placement with the placed-slack, floorplan, scan
-shift and reset checks, the early sign-off of the placed design, the flow on
-to the GDS with the router-marker and routed-slack checks, and the
-equivalence check of the routed netlist. `make signoff` builds the GDS, runs
-the whole sign-off and then our own clock, routing, scan and reset checks.
+RTL of both revisions, the model's self-test, the FFT unit test, the testbench
+at two lanes, the documents, the flow through placement with the placed-slack,
+floorplan, scan shift and reset checks, the early sign-off of the placed
+design, the flow on to the GDS with the router and routed-slack checks, the
+equivalence check of the routed netlist, and then the ECO revision's blanking
+runs, ECO stage, router check and equivalence check. `make signoff` rebuilds
+both revisions to GDS, runs the whole sign-off on each and then our own clock,
+routing, scan and reset checks.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
+`make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
+`make eco-checks`, `make views VARIANT=base|eco`, `make check-views`,
 `make picture`, `make early`, `make check-floorplan`, `make check-clock`,
 `make equiv`. Results go to `build/`.
 
@@ -85,22 +109,23 @@ The project needs these installed tools:
   SIGNOFF PASS counts as signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, which also gives their versions and the step each runs.
-- OpenROAD (pictures and the floorplan check), Verilator, KLayout, Python 3,
-  Tcl, and `rst2html` from Debian's `python3-docutils`.
+- OpenROAD (pictures and the clock check), Verilator, KLayout, Python 3, Tcl,
+  and `rst2html` from Debian's `python3-docutils`.
 - The IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `model/` | reference model and the generator of `tests/cases/` |
+| `rtl/` | SystemVerilog RTL of the base revision, one module per file |
+| `eco/` | the blanking ECO's RTL patch and its design description |
+| `model/` | reference model and the generators of `tests/cases/` |
 | `tb/` | top-level testbench |
-| `tests/` | FFT unit test and generated cases |
+| `tests/` | FFT unit test, scan and reset benches, generated cases |
 | `constraints/` | SDC of the functional, shift and flow modes |
-| `flow/` | layout scripts, one per stage |
+| `flow/` | layout scripts, one per stage, the ECO stage and the views |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration by revision, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and run records |
 | `tools/` | everything specific to the team's tools |
