@@ -12,7 +12,7 @@ SDC_FILES := $(FLOW_SDC) $(wildcard constraints/*.sdc)
 
 floorplan: $(LAYOUT_DIR)/grid.odb
 
-place: $(LAYOUT_DIR)/detail_place_timing.rpt
+place: $(LAYOUT_DIR)/detail_place_timing.rpt $(LAYOUT_DIR)/detail_place_shift.rpt
 
 # CONTENT STAMPS
 # A stage's stamp holds the hash of its scripts, its inputs and the stamp of the stage before.
@@ -47,6 +47,7 @@ $(eval $(call layout_stage,global_place,grid,$(SDC_FILES),global_place.odb))
 $(eval $(call layout_stage,scan_stitch,global_place,$(SDC_FILES),scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,scan_stitch,$(SDC_FILES),detail_place.odb))
 $(eval $(call layout_stage,report_timing,detail_place,$(SDC_FILES),detail_place_timing.rpt))
+$(eval $(call layout_stage,report_shift,detail_place,$(SDC_FILES),detail_place_shift.rpt))
 
 # EARLY SIGN-OFF
 # Its stamp and mark stay beside the layout: the sign-off folder takes no other files.
@@ -85,11 +86,14 @@ picture: $(LAYOUT_DIR)/final.odb
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # PLACED SLACK
-# Negative slack fails unless signoff/pending lists the key; a report with negative slack must fail.
-check-slack: $(LAYOUT_DIR)/detail_place_timing.rpt
+# Each mode's placed slack below its allowance fails unless signoff/pending lists the key; a report
+# with negative slack, and one beyond its allowance, must fail.
+check-slack: $(LAYOUT_DIR)/detail_place_timing.rpt $(LAYOUT_DIR)/detail_place_shift.rpt
 	python3 scripts/check_slack.py $(LAYOUT_DIR)/detail_place_timing.rpt signoff/pending placed_setup
-	@if python3 scripts/check_slack.py tests/cases/negative_slack.rpt /dev/null placed_setup; then \
-	  echo "the slack check passed a report with negative slack"; exit 1; fi
+	python3 scripts/check_slack.py $(LAYOUT_DIR)/detail_place_shift.rpt signoff/pending placed_setup
+	@for report in tests/cases/negative_slack.rpt tests/cases/placed_beyond_allowance.rpt; do \
+	  if python3 scripts/check_slack.py $$report /dev/null placed_setup; then \
+	    echo "the slack check passed $$report"; exit 1; fi; done
 
 # FUNCTION
 # The sign-off's bench, coverage and mutants on the RTL, the model's self-test, the FFT unit test
@@ -119,7 +123,7 @@ equiv-placed: $(LAYOUT_DIR)/detail_place.odb
 # ROUTED CHECKS
 # Router markers and negative routed slack fail unless signoff/pending lists them; a report with a
 # marker must fail.
-check-route: $(LAYOUT_DIR)/final.odb
+check-route: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/detail_route_timing.rpt
 	python3 scripts/check_router.py $(LAYOUT_DIR)/detail_route_drc.rpt signoff/pending
 	@if python3 scripts/check_router.py tests/cases/router_drc.rpt /dev/null; then \
 	  echo "the router check passed a report with a marker"; exit 1; fi
@@ -130,7 +134,8 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
 # SIGN-OFF
-# The whole sign-off of each revision, one after the other, each followed by our own checks.
+# The whole sign-off of each revision, one after the other, each followed by our own checks and
+# by its hand-off views with their checks.
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
@@ -138,9 +143,14 @@ SIGNOFF_ARGS ?=
 signoff: gds eco-gds
 	@status=0; \
 	signoff run signoff/vdu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-clock check-clock-fails check-route scan-shift x-check || status=1; \
+	$(MAKE) check-slack check-clock check-clock-fails check-route scan-shift x-check \
+	  $(LAYOUT_DIR)/detail_route_shift.tsv || status=1; \
+	$(MAKE) -j 3 views VARIANT=base LAYOUT_THREADS=4 || status=1; \
+	$(MAKE) check-views check-views-fails check-views-timing-fails VARIANT=base || status=1; \
 	signoff run signoff/vdu.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) -j 3 views VARIANT=eco LAYOUT_THREADS=4 || status=1; \
+	$(MAKE) check-views VARIANT=eco || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a step above failed"; fi; exit $$status
 
 ci: function eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
@@ -161,9 +171,45 @@ $(eval $(call layout_stage,global_route,cts_repair,$(SDC_FILES),global_route.odb
 $(eval $(call layout_stage,detail_route,global_route,$(SDC_FILES),detail_route.odb))
 $(eval $(call layout_stage,finish,detail_route,$(SDC_FILES),final.odb))
 
+# ROUTED TIMING
+# The routed DEF is extracted in a session of its own, as the sign-off extracts it, and timed
+# in one session for each mode and corner with that corner's scaled copy of the extraction.
+extract_layout = LAYOUT_DIR=$(dir $(1)) LAYOUT_THREADS=$(LAYOUT_THREADS) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+	taskset -c $(LAYOUT_CPUS) $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit flow/extract.tcl \
+	> $(basename $(2))_extract.log 2>&1 || { tail -n 20 $(basename $(2))_extract.log; exit 1; }
+
+$(LAYOUT_DIR)/route_timing.stamp: $(LAYOUT_DIR)/detail_route.stamp FORCE
+	$(call stamp,$(FLOW_SETTINGS) flow/extract.tcl flow/route_timing.tcl tools/layout.mk $(SDC_FILES), \
+	  $(LAYOUT_DIR)/detail_route.stamp)
+
+ROUTE_CORNERS := slow typ fast
+ROUTE_THREADS ?= 4
+ROUTE_SESSIONS = $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_DIR)/route_timing_$(1)_$(corner).rpt)
+
+$(LAYOUT_DIR)/detail_route.spef: $(LAYOUT_DIR)/route_timing.stamp | $(LAYOUT_DIR)/detail_route.odb
+	$(call extract_layout,$(LAYOUT_DIR)/detail_route.def,$@)
+
+# route_timing_MODE_CORNER.rpt, with its table of endpoints beside it
+$(LAYOUT_DIR)/route_timing_%.rpt: $(LAYOUT_DIR)/detail_route.spef
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) \
+	  ROUTE_MODE=$(word 1,$(subst _, ,$*)) ROUTE_CORNER=$(word 2,$(subst _, ,$*)) taskset -c $(LAYOUT_CPUS) \
+	  $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit flow/route_timing.tcl \
+	  > $(LAYOUT_DIR)/route_timing_$*.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/route_timing_$*.log; exit 1; }
+
+# The functional corners are judged; the shift mode's tables serve the records. Three sessions
+# run side by side.
+$(LAYOUT_DIR)/detail_route_timing.rpt: $(LAYOUT_DIR)/detail_route.spef
+	$(MAKE) --no-print-directory -j 3 LAYOUT_THREADS=$(ROUTE_THREADS) $(call ROUTE_SESSIONS,func)
+	cat $(call ROUTE_SESSIONS,func) > $@
+	cat $(patsubst %.rpt,%.tsv,$(call ROUTE_SESSIONS,func)) > $(LAYOUT_DIR)/detail_route_func.tsv
+
+$(LAYOUT_DIR)/detail_route_shift.tsv: $(LAYOUT_DIR)/detail_route.spef
+	$(MAKE) --no-print-directory -j 3 LAYOUT_THREADS=$(ROUTE_THREADS) $(call ROUTE_SESSIONS,shift)
+	cat $(patsubst %.rpt,%.tsv,$(call ROUTE_SESSIONS,shift)) > $@
+
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
-route: $(LAYOUT_DIR)/detail_route.odb
+route: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/detail_route_timing.rpt $(LAYOUT_DIR)/detail_route_shift.tsv
 
 final: $(LAYOUT_DIR)/final.odb
 
@@ -291,7 +337,7 @@ eco-checks: eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv
 # The views of one revision from its finished layout, as in 'make views VARIANT=eco'. They are
 # rebuilt when the layout, the view scripts or the constraints change, and never start the
 # layout itself.
-.PHONY: views check-views check-views-fails
+.PHONY: views check-views check-views-fails check-views-timing-fails
 
 VARIANT ?= base
 VIEWS_LAYOUT_DIR_base = $(LAYOUT_DIR)
@@ -310,7 +356,7 @@ $(VIEWS_DIR)/views.stamp: FORCE
 	@test -n "$(VIEWS_LAYOUT_DIR)" || { echo "VARIANT is base or eco, or give VIEWS_LAYOUT_DIR"; exit 1; }
 	@for file in $(VIEWS_SOURCE); do \
 	  test -f $$file || { echo "$$file is missing: finish the $(VARIANT) layout first"; exit 1; }; done
-	$(call stamp,$(VIEWS_SOURCE) $(FLOW_SETTINGS) $(wildcard flow/views_*.tcl) tools/layout.mk \
+	$(call stamp,$(VIEWS_SOURCE) $(FLOW_SETTINGS) $(wildcard flow/views_*.tcl) flow/extract.tcl tools/layout.mk \
 	  $(wildcard constraints/*.sdc),)
 
 $(VIEWS_DIR)/vdu.gds: $(VIEWS_DIR)/views.stamp
@@ -327,7 +373,12 @@ $(VIEWS_MODEL_SDC): $(VIEWS_DIR)/views.stamp
 	  grep -v "^[[:space:]]*set_driving_cell" $$file > $(@D)/$$(basename $$file) || exit 1; done
 	! grep -n "set_driving_cell" $(@D)/*.sdc
 
-$(VIEWS_DIR)/vdu_%.lib $(VIEWS_DIR)/vdu_%.spef: $(VIEWS_MODEL_SDC)
+# One extraction of the final DEF, as for the routed timing; each corner scales it.
+$(VIEWS_DIR)/nominal/vdu.spef: $(VIEWS_DIR)/views.stamp
+	mkdir -p $(@D)
+	$(call extract_layout,$(VIEWS_LAYOUT_DIR)/final.def,$@)
+
+$(VIEWS_DIR)/vdu_%.lib $(VIEWS_DIR)/vdu_%.spef: $(VIEWS_MODEL_SDC) $(VIEWS_DIR)/nominal/vdu.spef
 	$(call run_views_session,views_corner,VIEWS_CORNER=$*,corner_$*)
 
 $(VIEWS_DIR)/vdu_%.sdc: $(VIEWS_DIR)/vdu_slow.spef $(VIEWS_DIR)/vdu_fast.spef
@@ -341,9 +392,30 @@ check_views = taskset -c $(LAYOUT_CPUS) python3 scripts/check_views.py check $(1
 check_views_sdc = VIEWS_DIR=$(1) VIEWS_MODE=$(2) LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	taskset -c $(LAYOUT_CPUS) $(OPENROAD) -no_init -exit scripts/check_views.tcl
 
+# Each corner's views are then timed flat and as a model against the sign-off's figures of the same
+# layout (its run in VIEWS_SIGNOFF_DIR).
+VIEWS_SIGNOFF_DIR ?= build/signoff/vdu-$(VARIANT)
+check_views_timing = taskset -c $(LAYOUT_CPUS) python3 scripts/check_views_timing.py $(1) $(VIEWS_LAYOUT_DIR) \
+	$(VIEWS_SIGNOFF_DIR) $(1)/timing
+
 check-views: $(VIEWS)
 	$(call check_views,$(VIEWS_DIR))
 	for mode in $(VIEWS_MODES); do $(call check_views_sdc,$(VIEWS_DIR),$$mode) || exit 1; done
+	$(call check_views_timing,$(VIEWS_DIR))
+
+# The slow corner's views extracted as release 1.1 extracted them must fail the timing check.
+VIEWS_OLD_DIR := build/views/$(VARIANT)-old
+
+check-views-timing-fails: $(VIEWS)
+	rm -rf $(VIEWS_OLD_DIR)
+	mkdir -p $(VIEWS_OLD_DIR)
+	for file in $(filter-out %_slow.lib %_slow.spef,$(VIEWS)); do ln -s $(abspath $$file) $(VIEWS_OLD_DIR)/; done
+	$(call run_views_session,../tests/views/old_corner,OLD_VIEWS_DIR=$(VIEWS_OLD_DIR),old_slow)
+	@if VIEWS_TIMING_CORNERS=slow $(call check_views_timing,$(VIEWS_OLD_DIR)) > $(VIEWS_OLD_DIR)/check.log 2>&1; then \
+	  echo "the views' timing check passed views extracted as release 1.1 extracted them"; exit 1; fi
+	@grep "^FAIL" $(VIEWS_OLD_DIR)/check.log
+	@grep -q "^FAIL flat slow: clock insertion" $(VIEWS_OLD_DIR)/check.log
+	@echo "the views' timing check failed on the old extraction, as it must"
 
 # A copy without the LEF pin det_valid, without the fast model's arcs of res_valid and with a
 # port in the shift SDC renamed must fail.

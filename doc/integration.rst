@@ -157,24 +157,34 @@ Each corner's model and SPEF come from one session that has only that corner's
 Liberty loaded, because with several corners loaded the fast model takes the
 slow clock-to-output.
 
-======  ===============  ===============  ==================  ====  ====
-corner  cell Liberty     SRAM Liberty     extraction rules    R     C
-======  ===============  ===============  ==================  ====  ====
-slow    slow_1p08V_125C  slow_1p08V_125C  platform's, scaled  1.17  1.12
-typ     typ_1p20V_25C    typ_1p20V_25C    platform's          1     1
-fast    fast_1p32V_m40C  fast_1p32V_m55C  platform's, scaled  0.83  0.87
-======  ===============  ===============  ==================  ====  ====
+======  ===============  ===============  ===================  ====  ====
+corner  cell Liberty     SRAM Liberty     extraction rules     R     C
+======  ===============  ===============  ===================  ====  ====
+slow    slow_1p08V_125C  slow_1p08V_125C  platform's nominal   1     1.12
+typ     typ_1p20V_25C    typ_1p20V_25C    platform's nominal   1     1
+fast    fast_1p32V_m40C  fast_1p32V_m55C  platform's nominal   1     0.88
+======  ===============  ===============  ===================  ====  ====
 
-The platform offers a single set of extraction rules, the nominal one, which
-the flow's routed timing also uses. The kit offers minimum, nominal and maximum
-sets generated from its Magic technology, but on this layout they give 2.7
-times the platform's wire capacitance, so we do not use them as they stand.
-The slow and fast SPEFs are extracted with the platform's rules scaled in
-resistance and capacitance by the factors in the table, which are the median
-spread of the kit's maximum and minimum sets about its nominal set. The scaled
-rules are kept beside the views (``extraction_CORNER.rules``). The base
-revision's wire capacitance adds up to 1482 pF at slow, 1324 pF at typical and
-1151 pF at fast.
+The SPEFs are extracted as the sign-off extracts the same layout: one
+extraction of the final DEF with the platform's nominal rules and each cut
+layer at the resistance that the technology LEF gives it, and then all wire
+capacitance scaled by the corner's factor through the SPEF's capacitance unit.
+Resistance is not scaled. The flow's routed timing reads the same extraction
+with the same factors, which the flow settings hold in one place. The base
+revision's wire capacitance then adds up to the sign-off's figures (1339 pF at
+slow, 1195 pF at typical and 1052 pF at fast for release 1.2).
+
+``make check-views`` times each corner's views against the sign-off's run of
+the same layout (the same final DEF, by its hash). Timed flat, the netlist
+with the corner's SPEF and the functional constraints gives each port group's
+worst input and output slack, setup and hold, and the clock arrival at every
+port register, within 0.005 ns of the sign-off's. The timing model in a
+wrapper, with the port budgets counted from the sign-off's clock arrival at
+the budgets' reference register, gives the port groups' slack within
+0.020 ns. Views extracted as release 1.1 extracted them (resistance scaled
+1.17, capacitance 1.12, and the cut resistances that the platform's wire
+settings leave in the layout database, a tenth of the LEF's) fail that check
+by up to 0.115 ns of clock arrival at the slow corner.
 
 Clocks and budgets
 ------------------
@@ -189,7 +199,10 @@ library's buffer. The model's constraints are kept beside the views
   timing are not inside it, so the SoC's paths are held to them separately.
 - The clock pins carry our tree's latency as the clock tree path, which the
   SoC's tree must allow for.
-- Our 5% derates, early and late, are inside every arc.
+- Our 5% derates, early and late, are inside the setup and hold arcs of the
+  inputs. The clock-to-output arcs are not derated, so the SoC's own 5%
+  derate applies to them; timed without it, the outputs read up to 0.24 ns
+  better than the sign-off at the slow corner.
 - ``rst_n`` and ``cfg_rst_n`` have setup arcs only, since they are asynchronous
   and keep no hold check.
 - ``scan_en`` and ``test_mode`` (held at 0), ``scan_out`` (constant 0, marked

@@ -115,10 +115,14 @@ proc save_stage {stage} {
 }
 
 # WIRE PARASITICS
-# The sign-off extracts with the kit's nominal rules and then scales all wire capacitance by
-# 1.12 at the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC). The flow's
-# estimates and its extraction take the same factors, so that it repairs what the sign-off sees.
-set wire_cap_scale {slow 1.12 fast 0.88}
+# The sign-off extracts each corner in a session of its own, from the routed layout, with the
+# kit's nominal rules (the platform's rule file is that same file), each cut layer at the
+# resistance that the technology LEF gives it, and no other change; it then scales all wire
+# capacitance by the corner's factor through the SPEF's capacitance unit and leaves resistance
+# as extracted. The flow's estimates, its routed timing, the clock check and the hand-off views
+# take these factors, and extract_wires below, from here alone.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+set extraction_rules $platform_dir/rcx_patterns.rules
 set timing_corners {}
 
 proc set_corner_rc {} {
@@ -140,13 +144,58 @@ proc set_corner_rc {} {
   }
 }
 
-proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+proc read_constraints {{sdc ""}} {
+  read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
   source $::platform_dir/setRC.tcl
   set_corner_rc
 }
 
-# Each corner reads the nominal extraction with its own capacitance unit, as the sign-off does.
+# Resistance of each cut layer, in ohms a cut, as the technology LEF gives it.
+proc cut_resistances {} {
+  set file [open $::tech_lef]
+  set found {}
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $file
+  if {[dict size $found] == 0} {
+    error "no cut resistance in $::tech_lef"
+  }
+  return $found
+}
+
+# The nominal extraction of the routed layout, as the sign-off makes it. The platform's wire
+# settings (set_layer_rc -via) rewrite the cut layers' resistance in the database to the
+# estimator's values, a tenth of the LEF's, so the LEF's are set for the extraction and the
+# estimator's put back after it.
+proc extract_wires {spef} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {name ohms} [cut_resistances] {
+    set layer [$tech findLayer $name]
+    lappend kept $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  foreach {layer ohms} $kept {
+    $layer setResistance $ohms
+  }
+}
+
+# A corner's copy of the nominal extraction, with its capacitance unit scaled.
 proc write_scaled_spef {from to scale} {
   set in [open $from]
   set out [open $to w]
@@ -162,11 +211,15 @@ proc write_scaled_spef {from to scale} {
   close $out
 }
 
+proc corner_spef {spef corner} {
+  set scaled [file rootname $spef]_$corner.spef
+  write_scaled_spef $spef $scaled [dict get $::wire_cap_scale $corner]
+  return $scaled
+}
+
 proc read_corner_spefs {spef} {
   foreach corner $::timing_corners {
-    set scaled [file rootname $spef]_$corner.spef
-    write_scaled_spef $spef $scaled [dict get $::wire_cap_scale $corner]
-    read_spef -corner $corner $scaled
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
 }
 
@@ -419,10 +472,41 @@ proc box_area {boxes} {
   return $area
 }
 
+# PLACED CHECK
+# The placed design is judged in each sign-off mode at the slow corner with ideal clocks, and may
+# miss by 5% of the mode's clock period, which the clock tree's and global route's repairs take
+# back.
+set placed_allowance 0.05
+
+proc placed_report {title report} {
+  set period [get_property [get_clocks clk] period]
+  set file [open $report w]
+  puts $file "# $title"
+  puts $file "worst slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+  puts $file "allowed [format %.3f [expr {-$::placed_allowance * $period}]] ns"
+  puts $file "total negative slack [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+  foreach group {clk cfg_clk asynchronous} {
+    foreach path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1] {
+      puts $file [format "worst slack in %s %.3f ns at %s" $group [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $file
+  puts $title
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
 # CLOCK TREE
 set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 set layout_dont_use {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
   sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -471,14 +555,13 @@ set tie_box 40.0                         ;# um, the largest span of one tie cell
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-proc load_stage_corners {stage} {
-  define_corners slow fast
-  set ::timing_corners {slow fast}
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
+proc load_stage_corners {stage {corners {slow fast}}} {
+  define_corners {*}$corners
+  set ::timing_corners $corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
   read_db $::layout_dir/$stage.odb
 }
@@ -673,4 +756,25 @@ proc report_corner_timing {} {
   }
   puts "Total negative setup slack: [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
   puts "Total negative hold slack: [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]] ns"
+}
+
+# ENDPOINT TABLE
+# The worst path of every endpoint, in the layout of the sign-off's own table (side, check, port,
+# slack, endpoint, startpoint) with the corner last, so that the two can be compared class by class.
+proc write_endpoints {file corner delay} {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set port [get_property $pin is_port]
+    if {$port} {
+      set check [expr {$delay eq "max" ? "output setup" : "output hold"}]
+    } elseif {[string match *RESET_B $name]} {
+      set check [expr {$delay eq "max" ? "recovery" : "removal"}]
+    } else {
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    }
+    puts $file [format "slack\t%s\t%s\t%d\t%.6f\t%s\t%s\t%s" $delay $check $port [get_property $path slack] $name \
+      [get_full_name [get_property $path startpoint]] $corner]
+  }
 }

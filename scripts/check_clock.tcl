@@ -71,10 +71,9 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [file join $layout_dir check clock.spef]
   file mkdir [file dirname $spef]
-  write_spef $spef
+  extract_wires $spef
   read_corner_spefs $spef
 } else {
   estimate_parasitics -placement

@@ -13,28 +13,49 @@ def pending_keys(path):
     return keys
 
 
+def read_sections(report):
+    """Worst slack and allowance of each '# title' section; the allowance is 0 unless given."""
+    sections = []
+    with open(report) as text:
+        for line in text:
+            line = line.strip()
+            if line.startswith("# "):
+                sections.append({"title": line[2:], "worst": None, "allowed": 0.0})
+                continue
+            worst = re.match(r"worst slack (-?\d+\.\d+) ns$", line)
+            allowed = re.match(r"allowed (-?\d+\.\d+) ns$", line)
+            if (worst or allowed) and not sections:
+                sections.append({"title": "report", "worst": None, "allowed": 0.0})
+            if worst:
+                sections[-1]["worst"] = float(worst.group(1))
+            elif allowed:
+                sections[-1]["allowed"] = float(allowed.group(1))
+    return sections
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: check_slack.py REPORT PENDING KEY")
     report, pending, key = sys.argv[1:]
-    slacks = []
-    with open(report) as text:
-        for line in text:
-            match = re.match(r"worst slack (-?\d+\.\d+) ns$", line.strip())
-            if match:
-                slacks.append(float(match.group(1)))
-    if not slacks:
+    sections = read_sections(report)
+    if not sections:
         sys.exit(f"FAIL {report}: no 'worst slack' line")
-    worst = min(slacks)
-    if worst >= 0.0 and key in pending_keys(pending):
-        sys.exit(f"FAIL {key}: worst slack {worst:.3f} ns, but the key stands in {pending}; remove its row")
-    if worst >= 0.0:
-        print(f"PASS {key}: worst slack {worst:.3f} ns")
-        return
-    if key in pending_keys(pending):
-        print(f"OPEN {key}: worst slack {worst:.3f} ns, listed in {pending}")
-        return
-    sys.exit(f"FAIL {key}: worst slack {worst:.3f} ns, not listed in {pending}")
+    missed = []
+    for section in sections:
+        if section["worst"] is None:
+            sys.exit(f"FAIL {report}: section '{section['title']}' has no 'worst slack' line")
+        figure = f"{section['title']}: worst slack {section['worst']:.3f} ns, allowed {section['allowed']:.3f} ns"
+        if section["worst"] < section["allowed"]:
+            missed.append(figure)
+        else:
+            print(f"PASS {key}: {figure}")
+    listed = key in pending_keys(pending)
+    if not missed and listed:
+        sys.exit(f"FAIL {key}: nothing misses, but the key stands in {pending}; remove its row")
+    for figure in missed:
+        print(f"{'OPEN' if listed else 'FAIL'} {key}: {figure}" + (f", listed in {pending}" if listed else ""))
+    if missed and not listed:
+        sys.exit(f"FAIL {key}: not listed in {pending}")
 
 
 if __name__ == "__main__":

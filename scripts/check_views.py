@@ -419,7 +419,7 @@ def check_sdc(mode, path):
 
 
 # SPEF
-def check_spef(corner, path, ports, nets):
+def check_spef(corner, path, ports, nets, used):
     design = None
     names = {}
     spef_ports = {}
@@ -448,8 +448,11 @@ def check_spef(corner, path, ports, nets):
             elif section == "ports" and words[0].startswith("*") and words[0] not in names:
                 section = None
     verdict(design == TOP, f"spef {corner}: design {design}")
-    missing = nets - covered
-    verdict(not missing, f"spef {corner}: {len(covered)} nets cover the netlist's {len(nets)}"
+    # An input that no cell reads has no wire, and the extraction leaves its net out.
+    unread = {name for name, kind in ports.items() if kind == "input" and name not in used}
+    missing = nets - covered - unread
+    verdict(not missing, f"spef {corner}: {len(covered)} nets cover the netlist's {len(nets)}, "
+            f"less {len(unread & (nets - covered))} unread inputs"
             + (f"; missing {listed(missing)}" if missing else ""))
     wrong = [name for name, kind in ports.items() if spef_ports.get(name) != {"input": "I", "output": "O"}[kind]]
     verdict(not wrong, f"spef {corner}: {len(spef_ports)} ports with the netlist's directions"
@@ -485,7 +488,7 @@ def check(views, layout):
                 for corner in CORNERS}
     check_corner_order(launches)
     for corner in CORNERS:
-        check_spef(corner, os.path.join(views, f"{TOP}_{corner}.spef"), ports, nets)
+        check_spef(corner, os.path.join(views, f"{TOP}_{corner}.spef"), ports, nets, used)
     check_gds(os.path.join(views, f"{TOP}.gds"), os.path.join(layout, f"{TOP}.gds"), ports)
 
 
