@@ -80,10 +80,24 @@ check-floorplan-fails: $(LAYOUT_DIR)/detail_place.odb
 	@echo "the floorplan check failed on the pin moved south, as it must"
 
 # PICTURE
+# The routed layout, the cells by unit with the fences' utilization, and the congestion of a
+# fresh global route on the placed layout. Each step fails on its own log, and a picture left
+# from an earlier run is removed first.
+PICTURE_CPUS ?= 12-14
+PICTURE_THREADS ?= 3
+PICTURES := vdu_routed vdu_units vdu_congestion
+run_picture = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(PICTURE_THREADS) QT_QPA_PLATFORM=offscreen \
+	taskset -c $(PICTURE_CPUS) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/$(2).log; exit 1; }
+
 picture: $(LAYOUT_DIR)/final.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	rm -f $(PICTURES:%=$(LAYOUT_DIR)/%.png)
+	$(call run_picture,$(OPENROAD) -no_init -exit scripts/picture.tcl,picture)
+	$(call run_picture,$(OPENROAD) -no_init -exit scripts/picture_units.tcl,picture_units)
+	$(call run_picture,python3 scripts/picture_units.py,picture_units_draw)
+	$(call run_picture,$(OPENROAD) -no_init -exit scripts/picture_congestion.tcl,picture_congestion)
+	@for name in $(PICTURES); do \
+	  test -s $(LAYOUT_DIR)/$$name.png || { echo "no picture $(LAYOUT_DIR)/$$name.png"; exit 1; }; \
+	done
 
 # PLACED SLACK
 # Each mode's placed slack below its allowance fails unless signoff/pending lists the key; a report

@@ -16,8 +16,23 @@ patch in `eco/`, and its layout is a scripted ECO stage on the routed base.
 
 ![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
 
-The picture is the routed base of run route-3 (release 1.1, commit b3dbaf6),
-drawn by `make picture`.
+![Placed cells of the routed base coloured by unit, macros outlined, placement fences in grey](doc/vdu_units.png)
+
+![Global-route congestion of the routed base: usage of each gcell on Metal2 to Metal5](doc/vdu_congestion.png)
+
+The pictures are the routed base of run route-3, the layout of release 1.1,
+drawn by `make picture`. The first shows the wires on Metal2 to
+Metal4. The second colours each placed cell by its unit (a cell without a
+register name takes the unit of most of its neighbours) with the SRAMs
+outlined and the placement fences in grey. Cells fill the fences to these
+shares of their free area: header queue strips 53.6% (north) and 53.9%
+(south), fold selector and egress 49.4%, channels 43.5 to 47.1%, ingress
+46.4%, mouth (read sequencer and register file) 25.8%, register port 33.5%,
+and the lanes, outside any fence, 65.9%, for 59.0% of the core. The third
+is the routing usage of each gcell after a global route of the placed and
+clock-tree layout with the flow's layer adjustments and five extra router
+passes (total overflow 5,369 tracks, 2,458 of them on Metal5). The macros
+show as closed gcells.
 
 ## Releases
 
@@ -43,8 +58,9 @@ brought the clock skew within the clock plan; and the scan flops lose the QN
 output that no register uses. The ECO was rerun on the new base.
 
 To rebuild a release, check out its commit into an empty folder, install the
-tools listed below, and run `make signoff` (about an hour on 15 cores), then
-`make views VARIANT=base` and `make views VARIANT=eco`.
+tools listed below, and run `make signoff`. From release 1.2 on it also
+builds and checks the views; for 1.0 and 1.1 run `make views VARIANT=base`
+and `make views VARIANT=eco` after it.
 
 | deliverable | base | ECO | built by |
 |---|---|---|---|
@@ -52,7 +68,7 @@ tools listed below, and run `make signoff` (about an hour on 15 cores), then
 | LEF abstract | `vdu.lef` | `vdu.lef` | `make views` |
 | netlist (routed) | `vdu.v` | `vdu.v` | `make views` |
 | timing models, slow, typ, fast | `vdu_CORNER.lib` | `vdu_CORNER.lib` | `make views` |
-| parasitics, slow, typ, fast | `vdu_CORNER.spef` | `vdu_CORNER.spef` | `make views` |
+| parasitics, slow, typ, fast (sign-off's extraction from 1.2) | `vdu_CORNER.spef` | `vdu_CORNER.spef` | `make views` |
 | constraints by mode | `vdu_func.sdc`, `vdu_shift.sdc` | same | `make views` |
 | sign-off results | `build/signoff/vdu-base/report.json` | `build/signoff/vdu-eco/report.json` | `make signoff` |
 | bench throughput, latency | 32.0 cycles a detection, 73 to 85 cycles | same | `make signoff` |
@@ -110,7 +126,15 @@ Closed:
 - Equivalence of both routed netlists with their RTL, scan shift through all
   sixteen chains and no unknown control output after reset, on both revisions.
 - Hand-off views of both revisions (`make views VARIANT=base|eco`), each read
-  back by `make check-views`.
+  back by `make check-views`, which also times each corner's views flat and
+  as a model against the sign-off's run of the same layout: every port
+  group's slack and the clock at every port register agree within 0.005 ns
+  flat and 0.020 ns as a model (release 1.2).
+- The flow's own timing checks: the routed design is extracted and timed as
+  the sign-off does, one session for each mode and corner, and reads every
+  endpoint's slack as the sign-off does; the placed design is judged in each
+  sign-off mode with ideal clocks against 5% of the period. `signoff/pending`
+  is empty.
 
 Open:
 
@@ -119,11 +143,6 @@ Open:
 - The blanking runs are not part of the sign-off's bench, whose build they
   would slow by about 45 minutes; the sign-off's coverage and mutants of the
   ECO revision rest on the base runs.
-- Two flow checks are listed in `signoff/pending`, both on the flow's own
-  timing and both met by the sign-off on the same layout: the routed hold at
-  one SRAM data input reads -0.010 ns in the flow (sign-off +0.057 ns), and
-  the placed design before the tree reads -0.353 ns on a flow-only scan
-  enable path.
 
 ## Building and testing
 
@@ -135,7 +154,8 @@ design, the flow on to the GDS with the router and routed-slack checks, the
 equivalence check of the routed netlist, and then the ECO revision's blanking
 runs, ECO stage, router check and equivalence check. `make signoff` rebuilds
 both revisions to GDS, runs the whole sign-off on each and then our own clock,
-routing, scan and reset checks.
+routing, scan and reset checks, and builds and checks the views of both
+revisions.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
@@ -149,7 +169,8 @@ The project needs these installed tools:
   SIGNOFF PASS counts as signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, which also gives their versions and the step each runs.
-- OpenROAD (pictures and the clock check, see `tools/README.rst`), Verilator, KLayout, Python 3, Tcl,
+- OpenROAD (pictures, extraction and timing of the routed layout, the clock
+  check and the views' timing check, see `tools/README.rst`), Verilator, KLayout, Python 3, Tcl,
   and `rst2html` from Debian's `python3-docutils`.
 - The IHP SG13G2 PDK in `$PDK_ROOT`.
 
