@@ -2,6 +2,63 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is commit ff934fa. It ships the layouts of release 1.1 byte for
+byte (the same final DEF of both revisions) and changes how the flow times
+them and how the hand-off views are extracted and checked: the routed design
+and the views' SPEF are extracted as the sign-off extracts them and timed in
+the sign-off's timer, one session for each mode and corner; ``make
+check-views`` times each corner's views flat and as a model against the
+sign-off's run of the same layout; the placed check judges each sign-off
+mode against 5% of its period. ``signoff/pending`` is empty.
+
+A fresh clone of the commit beside the locked limits, with an empty build
+folder, ran ``make signoff`` whole: synthesis of both revisions, both
+layouts to GDS, the whole sign-off of each revision followed by all our own
+checks, and each revision's views with their checks. It took 63 minutes
+(twelve sign-off jobs, the layout on eight cores) and ended with status 0.
+Then ``signoff run signoff/vdu.toml --release`` and the same with ``-D
+variant=eco`` ran, each with its own ``--out``, in 20 minutes each. No
+figure moved from release 1.1, so ``runs/signoff.csv`` is not recorded
+again.
+
+Sign-off verdicts of ``make signoff``::
+
+    SIGNOFF PASS vdu-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS vdu-eco: 32 passed; not applicable: levels, faults
+
+Release verdicts::
+
+    SIGNOFF PASS vdu-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS vdu-eco: 32 passed; not applicable: levels, faults
+
+Our own checks on the base::
+
+    PASS placed_setup: Functional mode, slow corner, placed: worst slack -0.100 ns, allowed -0.333 ns
+    PASS placed_setup: Shift mode with scan_en free, slow corner, placed: worst slack 6.314 ns, allowed -1.000 ns
+    PASS clk skew at slow 0.274 ns (insertion 2.528 to 2.801 ns)
+    PASS macro lead at slow 0.737 to 0.798 ns (at least 0.69)
+    PASS setup slack at u_regs.rdata_hold*/D: 2.224 ns over 24 pins (at least 1.00)
+    All clock checks passed
+    PASS router_drc: no marker
+    PASS routed_slack: Functional mode, routed, setup at the slow corner: worst slack 0.260 ns, allowed 0.000 ns
+    PASS routed_slack: Functional mode, routed, hold at the fast corner: worst slack 0.057 ns, allowed 0.000 ns
+    SCAN SHIFT PASS: 16 chains
+    XCHECK PASS: 57 signals known in 210 clk cycles from reset, 200 after both, 12 memory probes
+    PASS the sign-off in build/signoff/vdu-base timed this layout's build/layout/final.def
+    0 failures
+    the views check failed on the missing pin and arc and on the unknown port, as it must
+    the views' timing check failed on the old extraction, as it must
+
+The routed-slack check reads all six corner and check sections, which agree
+with the sign-off's figures. The views' check passed 174 lines on each
+revision, among them every port group's slack at three corners, flat and as
+a model. On the ECO revision the clock check (skew 0.274 ns), router check,
+scan shift, four-state check, equivalence of the routed netlist (EQUIVALENT,
+exit 0) and the views' check passed as well.
+
 Release 1.1
 ===========
 

@@ -32,3 +32,4 @@ route-3.5,d5c3a2f with trial scripts,GDS,+0.151,,+0.043,0,0,2068610,"power recov
 route-3,recovery commit,GDS,+0.260,0.000,+0.057,0,0,2078274,"release 1.0's outline, full parents split first: sign-off slack, clocks, power and electrical pass in part; 151.97 mW; clock check skew 0.274 ns"
 eco-2,recovery commit,GDS,,,,0,0,,"blanking ECO on route-3: 100 cells added, none moved, 195 nets rerouted by the stage's count; clock check skew 0.274 ns"
 release-1.1,b3dbaf6,GDS,+0.260,0.000,+0.057,0,0,2078274,"route-3 and eco-2 from a clean clone of the release commit: signoff --release PASS for vdu-base and vdu-eco; 151.97 and 151.99 mW; clock check skew 0.274 ns"
+release-1.2,ff934fa,GDS,+0.260,0.000,+0.057,0,0,2078274,"route-3 and eco-2 unchanged, from a clean clone: make signoff whole passes with all own checks and the views checks; signoff --release PASS for vdu-base and vdu-eco; flow routed timing equals the sign-off at every endpoint"

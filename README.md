@@ -40,14 +40,23 @@ show as closed gcells.
 |---|---|---|---|---|
 | 1.0 | d5c3a2f | SIGNOFF PASS | SIGNOFF PASS | first release; clock skew 0.417 ns open |
 | 1.1 | b3dbaf6 | SIGNOFF PASS | SIGNOFF PASS | power and area recovery in the flow; RTL, ports, pins and outline as 1.0 |
+| 1.2 | ff934fa | SIGNOFF PASS | SIGNOFF PASS | the layouts of 1.1 unchanged; the flow's routed timing and the views' SPEF extracted and timed as the sign-off does, views checked against the sign-off, placed check by mode, pictures by unit and of congestion |
 
-Both releases were judged from a clean checkout of their commit (verdict
-lines in `runs/release.rst`, figures in `runs/signoff.csv`). In release 1.1
-both revisions pass every release bar and all our own clock, routing, scan,
-reset and equivalence checks; two checks of the flow's own timing stay listed
-(see Status), while the sign-off's timing of the same layouts passes. The figures of
-this README come from release 1.1 unless a column names 1.0. The RTL is frozen
-at commit 0c18741 (base) plus the patch in `eco/` (ECO), in both releases.
+Each release was judged from a clean checkout of its commit (verdict lines
+in `runs/release.rst`, figures in `runs/signoff.csv`). Release 1.2 ran `make
+signoff` whole from such a checkout and then the release bars on both
+revisions, and everything passed, our own checks included; `signoff/pending`
+is empty. Release 1.2 ships the layouts of release 1.1 byte for byte, so the
+1.1 columns below are also its figures. The RTL is frozen at commit 0c18741
+(base) plus the patch in `eco/` (ECO), in every release.
+
+Release 1.2 changes how the layout is timed and handed off
+(`runs/recovery.rst`, section Correction for release 1.2, and
+`runs/timing.rst`). The routed design is extracted as the sign-off extracts
+it and timed in the sign-off's timer for each mode and corner, and it now
+reads every endpoint's slack as the sign-off does (hold +0.057 ns where 1.1's
+flow read -0.010 ns). The views' SPEF is that extraction, and `make
+check-views` times the views against the sign-off's run of the same layout.
 
 Release 1.1 changes only the flow (`runs/recovery.rst`): each corner is timed
 with the wire capacitance that the sign-off uses, which let the setup repair
@@ -76,7 +85,7 @@ and `make views VARIANT=eco` after it.
 
 ## Targets and results
 
-| target (specification) | 1.0 base (route-2) | 1.0 ECO (eco-1) | 1.1 base (route-3) | 1.1 ECO (eco-2) |
+| target (specification) | 1.0 base (route-2) | 1.0 ECO (eco-1) | 1.1 and 1.2 base (route-3) | 1.1 and 1.2 ECO (eco-2) |
 |---|---|---|---|---|
 | main clock 6.666 ns at the slow corner, 5% OCV, 0.2 ns uncertainty: setup | +0.040 ns | +0.040 ns | +0.260 ns | +0.260 ns |
 | hold at the fast corner, 0.05 ns uncertainty | +0.013 ns | +0.013 ns | +0.057 ns | +0.058 ns |
