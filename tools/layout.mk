@@ -4,7 +4,7 @@ LAYOUT_CPUS ?= 0-7
 LAYOUT_TOOL := laypnr
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+	NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) SDC_PREFIX=$(SDC_PREFIX)
 
 # One stage script in a session of its own, pinned to LAYOUT_CPUS, its log beside the database.
 run_layout_stage = $(LAYOUT_ENV) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
@@ -13,7 +13,7 @@ run_layout_stage = $(LAYOUT_ENV) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -threa
 # HAND-OFF VIEWS
 # One view script in a session of its own, for the revision in VIEWS_LAYOUT_DIR; the second
 # argument adds to the environment, the third names the log.
-run_views_session = LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+run_views_session = LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_DIR=$(VIEWS_DIR) SDC_PREFIX=$(SDC_PREFIX) \
 	VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) $(2) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) \
 	-exit flow/$(1).tcl > $(VIEWS_DIR)/$(3).log 2>&1 || { tail -n 40 $(VIEWS_DIR)/$(3).log; exit 1; }
 

@@ -1,5 +1,6 @@
 SYNTH_NETLIST := build/synth/vdu.v
-FLOW_SDC := constraints/vdu_flow.sdc
+SDC_PREFIX ?= vdu
+FLOW_SDC := constraints/$(SDC_PREFIX)_flow.sdc
 
 SYNTH_DIR := build/synth
 SYNTH_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -18,7 +19,7 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT_DIR=$(SYNTH_DIR) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # The equivalence check refuses paths through symbolic links and inputs in

@@ -4,7 +4,7 @@ set out_dir [expr {[info exists ::env(SYNTH_OUT_DIR)] ? $::env(SYNTH_OUT_DIR) : 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_lib $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-set flow_sdc constraints/vdu_flow.sdc
+set flow_sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/vdu_flow.sdc"}]
 
 set_thread_count 4
 
