@@ -205,7 +205,7 @@ $(LAYOUT_DIR)/detail_route.spef: $(LAYOUT_DIR)/route_timing.stamp | $(LAYOUT_DIR
 
 # route_timing_MODE_CORNER.rpt, with its table of endpoints beside it
 $(LAYOUT_DIR)/route_timing_%.rpt: $(LAYOUT_DIR)/detail_route.spef
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) \
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) SDC_PREFIX=$(SDC_PREFIX) \
 	  ROUTE_MODE=$(word 1,$(subst _, ,$*)) ROUTE_CORNER=$(word 2,$(subst _, ,$*)) taskset -c $(LAYOUT_CPUS) \
 	  $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit flow/route_timing.tcl \
 	  > $(LAYOUT_DIR)/route_timing_$*.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/route_timing_$*.log; exit 1; }
@@ -409,7 +409,7 @@ check_views_sdc = VIEWS_DIR=$(1) VIEWS_MODE=$(2) LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) 
 # Each corner's views are then timed flat and as a model against the sign-off's figures of the same
 # layout (its run in VIEWS_SIGNOFF_DIR).
 VIEWS_SIGNOFF_DIR ?= build/signoff/vdu-$(VARIANT)
-check_views_timing = taskset -c $(LAYOUT_CPUS) python3 scripts/check_views_timing.py $(1) $(VIEWS_LAYOUT_DIR) \
+check_views_timing = SDC_PREFIX=$(SDC_PREFIX) taskset -c $(LAYOUT_CPUS) python3 scripts/check_views_timing.py $(1) $(VIEWS_LAYOUT_DIR) \
 	$(VIEWS_SIGNOFF_DIR) $(1)/timing
 
 check-views: $(VIEWS)

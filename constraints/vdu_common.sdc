@@ -1,8 +1,12 @@
 # CLOCKS
+# The speed grade sets its own functional period ahead of this file.
+if {![info exists vdu_func_period]} {
+    set vdu_func_period 6.666
+}
 if {$vdu_mode eq "shift"} {
     set clk_period 20.0
 } else {
-    set clk_period 6.666
+    set clk_period $vdu_func_period
 }
 set cfg_period 20.0
 

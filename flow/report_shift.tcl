@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 # shift mode, where it is timed at the shift period and its budget there. Its gate on each scan
 # output is static in both modes, as the flow constraints also state.
 load_stage detail_place
-read_constraints constraints/vdu_shift.sdc
+read_constraints [mode_sdc shift]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 set_routing_layers -signal $signal_layers -clock $clock_layers

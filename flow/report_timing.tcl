@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
 load_stage detail_place
-read_constraints constraints/vdu_func.sdc
+read_constraints [mode_sdc func]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 placed_report "Functional mode, slow corner, placed" $layout_dir/detail_place_timing.rpt

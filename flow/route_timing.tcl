@@ -16,7 +16,7 @@ read_lef $sram_lef
 read_def $layout_dir/detail_route.def
 read_corner_spefs $layout_dir/detail_route.spef
 set ::clock_tree_built 1
-read_constraints constraints/vdu_$mode.sdc
+read_constraints [mode_sdc $mode]
 
 # CLASSES
 # Paths are sorted into the sign-off's classes by their endpoint: an output port, an asynchronous

@@ -144,6 +144,12 @@ proc set_corner_rc {} {
   }
 }
 
+# The sign-off mode's constraints of the speed grade in SDC_PREFIX (vdu, or vdu175 at 175 MHz).
+proc mode_sdc {mode} {
+  set prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "vdu"}]
+  return constraints/${prefix}_$mode.sdc
+}
+
 proc read_constraints {{sdc ""}} {
   read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
   source $::platform_dir/setRC.tcl

@@ -19,5 +19,5 @@ read_spef -corner fast $views_dir/vdu_fast.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/vdu_$mode.sdc
+read_sdc [mode_sdc $mode]
 write_sdc -digits 4 $views_dir/vdu_$mode.sdc

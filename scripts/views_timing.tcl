@@ -21,7 +21,7 @@ if {$kind eq "flat"} {
   link_design vdu
   read_spef $views_dir/vdu_$corner.spef
   set ::clock_tree_built 1
-  read_sdc constraints/vdu_func.sdc
+  read_sdc [mode_sdc func]
 } else {
   read_lef $views_dir/vdu.lef
   read_liberty $views_dir/vdu_$corner.lib

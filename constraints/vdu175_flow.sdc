@@ -1,0 +1,3 @@
+set vdu_mode flow
+set vdu_func_period 5.714
+source [file join [file dirname [info script]] vdu_common.sdc]
