@@ -5,8 +5,12 @@ VDU design review
 The plan was reviewed before design work by working concrete cases through it,
 and a second review of the fixed plan found three more cases. The ECO's plan
 (rows E-1 to E-9) was reviewed the same way before its script was written.
-Every fault that was shown with a failing case is listed below with its fix
-and the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
+The speed grade's plan (rows DR-11 to DR-14 from the plan's own review, and
+G-1 to G-7 from a review of the grade's register plan after its trial) was
+reviewed the same way before any RTL change; its rows name runs of the grade
+that are still to be made, so they stand open until those runs pass. Every
+fault that was shown with a failing case is listed below with its fix and
+the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
 testbench, and runs/ holds the flow records.
 
 .. list-table::
@@ -250,3 +254,86 @@ testbench, and runs/ holds the flow records.
      - Those gates are not named for grouping; the clock check counts room
        for flops within 40 um as before.
      - make check-clock and make eco-check-clock on route-3 and eco-2
+   * - DR-11
+     - The grade's latency room is 8 cycles (85 of 93 measured at four lanes,
+       117 of 125 at two), not the 20 counted from a detection alone.
+     - serious
+     - The grade's latency table counts each added register against the
+       8 cycles; registers off the detection's path are used first.
+     - latency run of the locked testbench at four and two lanes on the
+       grade; the grade's latency table (open)
+   * - DR-12
+     - The header queue already reads in two levels and the multipliers
+       already register their products, so registers there would not touch
+       the failing paths.
+     - serious
+     - The products themselves are split; the queue's select copies are
+       added only where the grade's trial calls for them.
+     - grade-trial-1 placed and routed by class (``runs/speed_grade.rst``):
+       the queue holds +0.652 ns, the lane products miss by 0.382 ns
+   * - DR-13
+     - A result register behind the egress FIFO holds a 261st result that
+       the credit does not count, and loads on ``res_ready``.
+     - serious
+     - A register at the pins is the FIFO's head, counted in its occupancy.
+       The trial leaves ``res_data`` at +0.133 ns, so it stays a candidate.
+     - backpressure and regs runs on the grade (open)
+   * - DR-14
+     - An RTL parameter would not reach the sign-off's testbench, which
+       instantiates the unit with default parameters.
+     - serious
+     - The grade is selected by a define (``VDU_175``) in its design
+       description and in synthesis.
+     - the grade's function group and equivalence (open)
+   * - G-1
+     - Two added pipeline stages in the lane leave its clock gate's drain
+       count short: with LATENCY 61 the last words stay frozen, and with 63
+       the 5-bit ``drain_count`` wraps to 0, so a lone detection's result
+       waits for the next slot and the latency run times out.
+     - serious
+     - Under the define the lane's LATENCY becomes 63 with a 6-bit drain
+       count and the FFT's LATENCY 25, with their rows in the latency table.
+     - latency run on the grade; lane simulation of a single frame (open)
+   * - G-2
+     - Copies of the queue's full flags in the ingress need ``occupancy``
+       and a new port through ``vdu.sv``, which shifts the blanking patch's
+       hunks; the patch is applied with no fuzz and fails on both grades.
+     - serious
+     - The copies stay inside ``u_read_sequencer`` below the patch's last
+       hunk there, loaded from the same next-state logic, and are placed in
+       the ingress fence.
+     - make eco-rtl on both grades (open)
+   * - G-3
+     - The define reaches only the base's design description; the ECO's
+       description, synthesis, the equivalence reference and the ECO build
+       folders would build the 150 MHz RTL for the grade.
+     - serious
+     - The grade gets its own ECO description with the define and
+       5.714 ns, a define in synthesis and in the reference, and build
+       folders of its own.
+     - vdu175-eco function group, make equiv and eco-equiv on the grade
+       (open)
+   * - G-4
+     - The second pass at two lanes follows the first with no gap, so two
+       added stages give 119 cycles, not 121.
+     - minor
+     - The two-lane count is 117 + 2.
+     - latency run at two lanes on the grade (open)
+   * - G-5
+     - The plan named stage 3's row (4+3) for the twiddle stage; stage 2
+       is 8+3.
+     - minor
+     - Stage 2's row becomes 8+4.
+     - the grade's latency table (open)
+   * - G-6
+     - The plan had the macro lead shortened for hold at the macro inputs,
+       where a longer lead eases that hold.
+     - minor
+     - The read sets the least lead (0.52 ns at the trial); hold at the
+       inputs is mended by a longer lead, up to 0.9 ns, or delay cells.
+     - clock check of the grade's routed base (open)
+   * - G-7
+     - The FFT unit test fixes LATENCY 24 and builds without the define.
+     - minor
+     - The unit test runs with the define and LATENCY 25 for the grade.
+     - tests/fft on the grade (open)

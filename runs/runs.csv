@@ -33,3 +33,4 @@ route-3,recovery commit,GDS,+0.260,0.000,+0.057,0,0,2078274,"release 1.0's outli
 eco-2,recovery commit,GDS,,,,0,0,,"blanking ECO on route-3: 100 cells added, none moved, 195 nets rerouted by the stage's count; clock check skew 0.274 ns"
 release-1.1,b3dbaf6,GDS,+0.260,0.000,+0.057,0,0,2078274,"route-3 and eco-2 from a clean clone of the release commit: signoff --release PASS for vdu-base and vdu-eco; 151.97 and 151.99 mW; clock check skew 0.274 ns"
 release-1.2,ff934fa,GDS,+0.260,0.000,+0.057,0,0,2078274,"route-3 and eco-2 unchanged, from a clean clone: make signoff whole passes with all own checks and the views checks; signoff --release PASS for vdu-base and vdu-eco; flow routed timing equals the sign-off at every endpoint"
+grade-trial-1,release 1.2 flow with 5.714 ns constraints,detail route,-0.382,-8.737,+0.050,,0,,"release 1.1 RTL unchanged at 5.714 ns: 104,812 synthesized cells; 79 endpoints miss, the lane multiplier products (-0.382), det_valid into the ingress gate (-0.222) and det_ready (-0.186); header queue +0.652, fold selector +0.806"
