@@ -147,6 +147,12 @@ Closed:
 
 Open:
 
+- The 175 MHz grade VDU-175 (5.714 ns, same slot) is started: its
+  constraints (`constraints/vdu175_*.sdc`, `make place SDC_PREFIX=vdu175`),
+  a trial of release 1.1's RTL at the new clock, and a register plan
+  reviewed before any RTL change (`runs/speed_grade.rst`, review rows DR-11
+  to DR-14 and G-1 to G-7). Its RTL, layout, ECO and sign-off are not made
+  yet, and no configuration includes `signoff/vdu175.limits.toml`.
 - Two mutants that reach no port and that the equivalence check neither proved
   nor refuted in 1,200 s (`runs/verification.rst`).
 - The blanking runs are not part of the sign-off's bench, whose build they
