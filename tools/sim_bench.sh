@@ -9,6 +9,7 @@ simulator=${SIMULATOR:-poppy}
 period=${PERIOD_NS:-6.666}
 threads=${THREADS:-2}
 design=${DESIGN:-design.json}
+extra_defines=${DEFINES:-}
 
 # runs as the design description lists them, named by their +test value
 declare -A plusargs=()
@@ -30,13 +31,14 @@ runs=("$@")
 [ ${#runs[@]} -eq 0 ] && runs=("${order[@]}")
 for run in "${runs[@]}"; do
   if [ -z "${plusargs[$run]+set}" ]; then
-    echo "unknown run: $run (runs: ${order[*]}; settings: LANES, SIMULATOR=poppy|verilator, PERIOD_NS, THREADS, DESIGN)" >&2
+    echo "unknown run: $run (runs: ${order[*]}; settings: LANES, SIMULATOR=poppy|verilator, PERIOD_NS, THREADS, DESIGN, DEFINES)" >&2
     exit 2
   fi
 done
 
 build=build/tb/lanes$lanes-$simulator
 [ "$design" != design.json ] && build=build/tb/$(basename "$(dirname "$design")")-lanes$lanes-$simulator
+for define in $extra_defines; do build=$build-${define//=/_}; done
 mkdir -p "$build"
 
 # RTL FILE LIST
@@ -52,6 +54,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 defines=(-DFUNCTIONAL)
 [ "$lanes" != 4 ] && defines+=(-DVDU_LANES="$lanes")
+for define in $extra_defines; do defines+=(-D"$define"); done
 
 # BUILD AND RUN
 status=0
