@@ -299,6 +299,53 @@ second pass, two lanes only                                        32
 The write is never deferred here, since no read is left once the queue is
 empty at the header.
 
+Latency of the 175 MHz grade
+----------------------------
+
+The grade (define ``VDU_175``, ``clk`` at 5.714 ns) adds two registers on a
+detection's path and two off it. The locked testbench's latency run measures
+85 cycles behind a running slot at four lanes and 117 at two, so the grade
+has 8 cycles of room at either count. It uses two.
+
+=================================================================  ==========
+step                                                               cycles
+=================================================================  ==========
+input register, commit and slot start                              1
+wait for the running slot to end                                   0 to 12
+address register, SRAM read, capture register                      3
+merged read-stream register, lane input register                   2
+rotator (phase and operands, partial products, products,           4
+rounding sum)
+FFT to its first output (stage 1 to 5: 1, 8+4, 4+3, 2+1, 1+1)      25
+the other 31 outputs of the frame                                  31
+peak tracker (squares, sum, compare)                               3
+fold selection and result word                                     4
+egress FIFO and transfer                                           2
+**total at four lanes** (limit 93)                                 75 to 87
+second pass, two lanes only                                        32
+**total at two lanes** (limit 125)                                 107 to 119
+=================================================================  ==========
+
+The added registers:
+
+- The rotator's four products are split on bits 6:0 and 14:7 of each
+  magnitude. The partial products are registered and summed into the
+  product registers a cycle later, and the rotator's valid and position
+  tags take the extra stage. The lane's latency becomes 63 cycles, and its
+  drain counter six bits wide.
+- Stage 2's constant twiddle products are split the same way, and the
+  stage's tags take the extra stage (8+4). The FFT's latency becomes 25.
+- The read sequencer keeps its own copies of the queue's full and near-full
+  flags for ``det_ready``, loaded like the flags, so that they can be placed
+  at the ingress. They add no cycle.
+- The ingress beat register loads through a data enable instead of a clock
+  gate, because ``det_valid`` arrives too late for a gate that is clocked
+  ahead of its registers. It adds no cycle.
+
+The testbench at 5.714 ns measures 75 cycles alone and 87 behind a running
+slot at four lanes, 107 and 119 at two, with 32.0 and 64.0 cycles a
+detection.
+
 
 Memories
 ========

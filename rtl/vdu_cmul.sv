@@ -25,6 +25,45 @@ module vdu_cmul #(
   logic                 s_neg_q;
   logic                 s_pos_q;
 
+`ifdef VDU_175
+  // PARTIAL PRODUCTS
+  // Each magnitude is split at bit 7, and the two products are summed into
+  // the product registers a cycle later.
+  logic signed [W+7:0] re_c_low;
+  logic signed [W+8:0] re_c_high;
+  logic signed [W+7:0] im_s_low;
+  logic signed [W+8:0] im_s_high;
+  logic signed [W+7:0] im_c_low;
+  logic signed [W+8:0] im_c_high;
+  logic signed [W+7:0] re_s_low;
+  logic signed [W+8:0] re_s_high;
+  logic                c_neg_partial;
+  logic                s_neg_partial;
+
+  always_ff @(posedge clk) begin
+    re_c_low      <= in_re * $signed({1'b0, c_mag[6:0]});
+    re_c_high     <= in_re * $signed({1'b0, c_mag[14:7]});
+    im_s_low      <= in_im * $signed({1'b0, s_mag[6:0]});
+    im_s_high     <= in_im * $signed({1'b0, s_mag[14:7]});
+    im_c_low      <= in_im * $signed({1'b0, c_mag[6:0]});
+    im_c_high     <= in_im * $signed({1'b0, c_mag[14:7]});
+    re_s_low      <= in_re * $signed({1'b0, s_mag[6:0]});
+    re_s_high     <= in_re * $signed({1'b0, s_mag[14:7]});
+    c_neg_partial <= c_neg;
+    s_neg_partial <= s_neg;
+  end
+
+  // PRODUCTS
+  always_ff @(posedge clk) begin
+    re_c    <= SW'(re_c_low) + (SW'(re_c_high) <<< 7);
+    im_s    <= SW'(im_s_low) + (SW'(im_s_high) <<< 7);
+    im_c    <= SW'(im_c_low) + (SW'(im_c_high) <<< 7);
+    re_s    <= SW'(re_s_low) + (SW'(re_s_high) <<< 7);
+    c_neg_q <= c_neg_partial;
+    s_neg_q <= s_neg_partial;
+    s_pos_q <= ~s_neg_partial;
+  end
+`else
   // PRODUCTS
   always_ff @(posedge clk) begin
     re_c    <= in_re * $signed({1'b0, c_mag});
@@ -35,6 +74,7 @@ module vdu_cmul #(
     s_neg_q <= s_neg;
     s_pos_q <= ~s_neg;
   end
+`endif
 
   // SIGNS AND ROUNDING
   // A negated term is added as its complement, and its +1 joins the rounding constant.

@@ -11,6 +11,92 @@ module vdu_fft_twiddle16 (
   // Sums are taken modulo 2**SW, as only the 18 result bits are kept.
   localparam int SW = 32;
 
+`ifdef VDU_175
+  // CONSTANT PARTIAL PRODUCTS
+  // |C| and |S| of W16^n are 0, 6270, 11585, 15137 or 16384, and S is never negative.
+  // Each constant is split at bit 7, and the two products of a term are summed
+  // into the product registers a cycle later.
+  localparam logic [14:0] CONSTANT [5] = '{15'd0, 15'd6270, 15'd11585, 15'd15137, 15'd16384};
+
+  logic signed [25:0] re_low  [5];
+  logic signed [26:0] re_high [5];
+  logic signed [25:0] im_low  [5];
+  logic signed [26:0] im_high [5];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      re_low[i]  = in_re * $signed({1'b0, CONSTANT[i][6:0]});
+      re_high[i] = in_re * $signed({1'b0, CONSTANT[i][14:7]});
+      im_low[i]  = in_im * $signed({1'b0, CONSTANT[i][6:0]});
+      im_high[i] = in_im * $signed({1'b0, CONSTANT[i][14:7]});
+    end
+  end
+
+  logic [2:0] c_index;
+  logic [2:0] s_index;
+
+  always_comb begin
+    case (twiddle)
+      3'd0: begin
+        c_index = 3'd4;
+        s_index = 3'd0;
+      end
+      3'd1, 3'd7: begin
+        c_index = 3'd3;
+        s_index = 3'd1;
+      end
+      3'd2, 3'd6: begin
+        c_index = 3'd2;
+        s_index = 3'd2;
+      end
+      3'd3, 3'd5: begin
+        c_index = 3'd1;
+        s_index = 3'd3;
+      end
+      default: begin
+        c_index = 3'd0;
+        s_index = 3'd4;
+      end
+    endcase
+  end
+
+  logic signed [25:0] re_c_low;
+  logic signed [26:0] re_c_high;
+  logic signed [25:0] im_s_low;
+  logic signed [26:0] im_s_high;
+  logic signed [25:0] im_c_low;
+  logic signed [26:0] im_c_high;
+  logic signed [25:0] re_s_low;
+  logic signed [26:0] re_s_high;
+  logic               c_neg_partial;
+
+  always_ff @(posedge clk) begin
+    re_c_low      <= re_low[c_index];
+    re_c_high     <= re_high[c_index];
+    im_s_low      <= im_low[s_index];
+    im_s_high     <= im_high[s_index];
+    im_c_low      <= im_low[c_index];
+    im_c_high     <= im_high[c_index];
+    re_s_low      <= re_low[s_index];
+    re_s_high     <= re_high[s_index];
+    c_neg_partial <= twiddle[2] & (twiddle[1:0] != 2'd0);
+  end
+
+  // PRODUCTS
+  logic signed [SW-1:0] re_c;
+  logic signed [SW-1:0] im_s;
+  logic signed [SW-1:0] im_c;
+  logic signed [SW-1:0] re_s;
+  logic                 c_neg;
+
+  always_ff @(posedge clk) begin
+    re_c  <= SW'(re_c_low) + (SW'(re_c_high) <<< 7);
+    im_s  <= SW'(im_s_low) + (SW'(im_s_high) <<< 7);
+    im_c  <= SW'(im_c_low) + (SW'(im_c_high) <<< 7);
+    re_s  <= SW'(re_s_low) + (SW'(re_s_high) <<< 7);
+    c_neg <= c_neg_partial;
+  end
+`else
   // CONSTANT PRODUCTS
   // |C| and |S| of W16^n are 0, 6270, 11585, 15137 or 16384, and S is never negative.
   logic signed [SW-1:0] re_6270;
@@ -98,6 +184,7 @@ module vdu_fft_twiddle16 (
     re_s  <= next_re_s;
     c_neg <= twiddle[2] & (twiddle[1:0] != 2'd0);
   end
+`endif
 
   // SIGNS AND ROUNDING
   // A negated term is added as its complement, and its +1 joins the rounding constant.

@@ -39,7 +39,9 @@ module vdu_ingress (
   logic        beat_first;
   logic [63:0] beat_data;
   logic [1:0]  beat_nd_code;
+`ifndef VDU_175
   logic        beat_gclk;
+`endif
   logic        open;
   logic [2:0]  beat_count;
   logic        header_beat;
@@ -60,6 +62,17 @@ module vdu_ingress (
     end
   end
 
+`ifdef VDU_175
+  // The beat loads through a data enable, because det_valid arrives too late
+  // for a clock gate, which is clocked ahead of its registers.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_first   <= det_first;
+      beat_data    <= det_data;
+      beat_nd_code <= nd_code;
+    end
+  end
+`else
   vdu_clock_gate u_beat_gate (
     .clk    (clk),
     .enable (accept),
@@ -72,6 +85,7 @@ module vdu_ingress (
     beat_data    <= det_data;
     beat_nd_code <= nd_code;
   end
+`endif
 
   // FRAMING
   assign header_beat  = beat_valid & beat_first;

@@ -98,6 +98,38 @@ module vdu_read_sequencer #(
   // QUEUE POINTERS
   assign occupancy_next = occupancy + {8'd0, commit} - {8'd0, release_slot};
 
+`ifdef VDU_175
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= 8'd0;
+      read_slot  <= 8'd0;
+      occupancy  <= 9'd0;
+    end else begin
+      write_slot <= write_slot + {7'd0, commit};
+      read_slot  <= read_slot + {7'd0, release_slot};
+      occupancy  <= occupancy_next;
+    end
+  end
+
+  // FLAGS FOR DET_READY
+  // det_ready takes registers of its own, loaded like occupancy[8] and the
+  // near-full flag, so they can be placed at the ingress's pins.
+  logic full_copy;
+  logic near_full_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_copy      <= 1'b0;
+      near_full_copy <= 1'b0;
+    end else begin
+      full_copy      <= occupancy_next[8];
+      near_full_copy <= (occupancy_next == 9'd255);
+    end
+  end
+
+  assign queue_full      = full_copy;
+  assign queue_near_full = near_full_copy;
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot      <= 8'd0;
@@ -113,6 +145,7 @@ module vdu_read_sequencer #(
   end
 
   assign queue_full = occupancy[8];
+`endif
 
   // RESULTS IN FLIGHT
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,11 @@ set -u
 
 cd "$(dirname "$0")/../.."
 build=build/fft
+defines=()
+for define in ${DEFINES:-}; do
+  defines+=(-D"$define")
+  build=$build-${define//=/_}
+done
 mkdir -p "$build"
 
 # Verilator drops the inputs of the kit's clock gate model, which come through specify blocks, so a
@@ -18,7 +23,7 @@ endmodule
 CELL
 
 # BUILD
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "${defines[@]}" \
   --top-module vdu_fft32_tb --Mdir "$build/obj" -o vdu_fft32_tb -y rtl \
   "$build/sg13g2_slgcp_1.v" rtl/vdu_fft32.sv tests/fft/vdu_fft32_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "build failed, see $build/build.log" >&2; exit 1; }
