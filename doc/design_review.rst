@@ -7,8 +7,8 @@ and a second review of the fixed plan found three more cases. The ECO's plan
 (rows E-1 to E-9) was reviewed the same way before its script was written.
 The speed grade's plan (rows DR-11 to DR-14 from the plan's own review, and
 G-1 to G-7 from a review of the grade's register plan after its trial) was
-reviewed the same way before any RTL change; its rows name runs of the grade
-that are still to be made, so they stand open until those runs pass. Every
+reviewed the same way before any RTL change; rows whose run of the grade is
+still to be made are marked open. Every
 fault that was shown with a failing case is listed below with its fix and
 the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
 testbench, and runs/ holds the flow records.
@@ -260,8 +260,8 @@ testbench, and runs/ holds the flow records.
      - serious
      - The grade's latency table counts each added register against the
        8 cycles; registers off the detection's path are used first.
-     - latency run of the locked testbench at four and two lanes on the
-       grade; the grade's latency table (open)
+     - latency run of the locked testbench on the grade: 87 of 93 at four
+       lanes, 119 of 125 at two; the grade's latency table
    * - DR-12
      - The header queue already reads in two levels and the multipliers
        already register their products, so registers there would not touch
@@ -284,7 +284,8 @@ testbench, and runs/ holds the flow records.
      - serious
      - The grade is selected by a define (``VDU_175``) in its design
        description and in synthesis.
-     - the grade's function group and equivalence (open)
+     - the grade's function group (``vdu175-base``: bench, coverage,
+       mutants pass); equivalence (open)
    * - G-1
      - Two added pipeline stages in the lane leave its clock gate's drain
        count short: with LATENCY 61 the last words stay frozen, and with 63
@@ -293,7 +294,7 @@ testbench, and runs/ holds the flow records.
      - serious
      - Under the define the lane's LATENCY becomes 63 with a 6-bit drain
        count and the FFT's LATENCY 25, with their rows in the latency table.
-     - latency run on the grade; lane simulation of a single frame (open)
+     - latency run on the grade (75 alone, 87 behind a slot)
    * - G-2
      - Copies of the queue's full flags in the ingress need ``occupancy``
        and a new port through ``vdu.sv``, which shifts the blanking patch's
@@ -302,7 +303,7 @@ testbench, and runs/ holds the flow records.
      - The copies stay inside ``u_read_sequencer`` below the patch's last
        hunk there, loaded from the same next-state logic, and are placed in
        the ingress fence.
-     - make eco-rtl on both grades (open)
+     - make eco-rtl (no offset); blanking runs on the grade
    * - G-3
      - The define reaches only the base's design description; the ECO's
        description, synthesis, the equivalence reference and the ECO build
@@ -318,13 +319,13 @@ testbench, and runs/ holds the flow records.
        added stages give 119 cycles, not 121.
      - minor
      - The two-lane count is 117 + 2.
-     - latency run at two lanes on the grade (open)
+     - latency run at two lanes on the grade (119)
    * - G-5
      - The plan named stage 3's row (4+3) for the twiddle stage; stage 2
        is 8+3.
      - minor
      - Stage 2's row becomes 8+4.
-     - the grade's latency table (open)
+     - the grade's latency table
    * - G-6
      - The plan had the macro lead shortened for hold at the macro inputs,
        where a longer lead eases that hold.
@@ -336,4 +337,4 @@ testbench, and runs/ holds the flow records.
      - The FFT unit test fixes LATENCY 24 and builds without the define.
      - minor
      - The unit test runs with the define and LATENCY 25 for the grade.
-     - tests/fft on the grade (open)
+     - tests/fft with the define (120 frames pass, latency 25)

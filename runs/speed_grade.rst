@@ -122,5 +122,52 @@ the macro inputs is mended by a longer lead or delay cells. No fence moves.
 
 Before any RTL change the plan went to one reviewer who had no part in it.
 The three serious and four minor faults found are rows G-1 to G-7 of the
-design review, with their fixes, which the list above already holds. The
-RTL, its runs and the grade's layout are still to be made.
+design review, with their fixes, which the list above already holds.
+
+RTL of the grade
+================
+
+The RTL now holds the grade behind ``VDU_175``, with the registers of the
+list above; the specification's section *Latency of the 175 MHz grade*
+counts them. Every added line sits inside the define's blocks, and an
+elaboration of the RTL without the define gives the same design as before
+(the 150 MHz synthesis netlist and layout rebuilt byte for byte on the
+commit before). The grade's design description is ``design175.json``
+(define set, ``clk`` at 5.714 ns), and ``signoff/vdu175.toml`` with
+``vdu175-base.toml`` configures the grade's base for the sign-off.
+
+The locked testbench, unchanged, at 5.714 ns in the simulator
+(``DEFINES=VDU_175 PERIOD_NS=5.714 tools/sim_bench.sh``), all eleven runs
+passing:
+
+=============  ======  ============  ======================  ===================
+build          lanes   alone         behind a running slot   cycles a detection
+=============  ======  ============  ======================  ===================
+175 MHz grade  4       75            87 (limit 93)           32.0
+175 MHz grade  2       107           119 (limit 125)         64.0
+150 MHz        4       73            85                      32.0
+150 MHz        2       105           117                     64.0
+=============  ======  ============  ======================  ===================
+
+The FFT unit test passes with the define (latency 25) and without it (24),
+in both simulators, and the blanking patch still applies with no offset
+(``make eco-rtl``); the patched RTL's six blanking runs also pass on the
+grade at four and two lanes.
+
+The sign-off's function group on the grade (``signoff run
+signoff/vdu175.toml --only lock,design,bench,coverage,mutants``) passes: the
+bench in its own simulator gives 32.0 cycles a detection and 75 to 87
+cycles of latency, coverage 100% of lines and 99.7% of branches, mutants 27
+of 30 and 19 of 20 control. The survivors are open:
+
+- ``vdu_lane.sv:49``, ``drain_count[0]`` stuck at 1 in the lane clock's
+  enable: the lane clock then never stops, which changes power but no
+  output, so no port sequence can show it.
+- ``vdu_fft_twiddle16.sv:81``, a constant bit of one entry of the grade's
+  high partial-product table inverted; not yet traced to a frame that the
+  bench would need.
+- ``vdu_peak_tracker.sv:40`` (``square_valid`` stuck at 1) and the control
+  mutant ``vdu_fft_butterfly.sv:72``, which survive on the 150 MHz RTL too.
+
+Not made yet: the grade's synthesis and layout with this RTL, its ECO
+revision and configuration, equivalence, and CI's runs of the grade.
