@@ -48,7 +48,9 @@ signoff` whole from such a checkout and then the release bars on both
 revisions, and everything passed, our own checks included; `signoff/pending`
 is empty. Release 1.2 ships the layouts of release 1.1 byte for byte, so the
 1.1 columns below are also its figures. The RTL is frozen at commit 0c18741
-(base) plus the patch in `eco/` (ECO), in every release.
+(base) plus the patch in `eco/` (ECO), in every release. The 175 MHz grade's
+blocks, added later behind the define `VDU_175`, are not read by the 150 MHz
+build.
 
 Release 1.2 changes how the layout is timed and handed off
 (`runs/recovery.rst`, section Correction for release 1.2, and
@@ -147,12 +149,16 @@ Closed:
 
 Open:
 
-- The 175 MHz grade VDU-175 (5.714 ns, same slot) is started: its
-  constraints (`constraints/vdu175_*.sdc`, `make place SDC_PREFIX=vdu175`),
-  a trial of release 1.1's RTL at the new clock, and a register plan
-  reviewed before any RTL change (`runs/speed_grade.rst`, review rows DR-11
-  to DR-14 and G-1 to G-7). Its RTL, layout, ECO and sign-off are not made
-  yet, and no configuration includes `signoff/vdu175.limits.toml`.
+- The 175 MHz grade VDU-175 (5.714 ns, same slot) is in progress
+  (`runs/speed_grade.rst`): its constraints (`constraints/vdu175_*.sdc`,
+  `make place SDC_PREFIX=vdu175`), a trial of release 1.1's RTL at the new
+  clock, a register plan reviewed before any RTL change (review rows DR-11
+  to DR-14 and G-1 to G-7), and its RTL behind the define `VDU_175`, on which
+  the locked testbench passes at 5.714 ns (75 to 87 cycles at four lanes,
+  107 to 119 at two, 32 cycles a detection) and the sign-off's function
+  group of `vdu175-base` passes, with mutant survivors not yet killed. Its
+  synthesis and layout with that RTL, its ECO revision, equivalence,
+  sign-off and CI runs are not made yet.
 - Two mutants that reach no port and that the equivalence check neither proved
   nor refuted in 1,200 s (`runs/verification.rst`).
 - The blanking runs are not part of the sign-off's bench, whose build they
