@@ -131,8 +131,8 @@ The RTL now holds the grade behind ``VDU_175``, with the registers of the
 list above; the specification's section *Latency of the 175 MHz grade*
 counts them. Every added line sits inside the define's blocks, and an
 elaboration of the RTL without the define gives the same design as before
-(the 150 MHz synthesis netlist and layout rebuilt byte for byte on the
-commit before). The grade's design description is ``design175.json``
+(a clean checkout of this RTL, built by ``make ci``, gave the 150 MHz
+synthesis netlist and final DEF of release 1.2 byte for byte). The grade's design description is ``design175.json``
 (define set, ``clk`` at 5.714 ns), and ``signoff/vdu175.toml`` with
 ``vdu175-base.toml`` configures the grade's base for the sign-off.
 
