@@ -1,11 +1,11 @@
-SCAN_DIR := build/scan
-XCHECK_DIR := build/xcheck
+SCAN_DIR := $(GRADE_DIR)/scan
+XCHECK_DIR := $(GRADE_DIR)/xcheck
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 CHECK_SIM_THREADS ?= 2
 
 CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 
 .PHONY: scan-shift scan-shift-fails x-check x-check-rtl x-check-placed x-check-fails
 
@@ -13,7 +13,7 @@ CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 check_sim = poppy sim -v $(CHECK_CELL_MODELS)/sg13g2_udp.v -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v \
 	-v $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	-v $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	-DFUNCTIONAL -nospecify --timescale 1ns/1ps --top $(3) $(6) \
+	-DFUNCTIONAL $(RTL_DEFINES:%=-D%) -nospecify --timescale 1ns/1ps --top $(3) $(6) \
 	--threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --cache $(4) \
 	$(1) $(2) > $(5) 2>&1
 

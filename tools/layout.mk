@@ -1,4 +1,4 @@
-LAYOUT_DIR := build/layout
+LAYOUT_DIR := $(GRADE_DIR)/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_CPUS ?= 0-7
 LAYOUT_TOOL := laypnr

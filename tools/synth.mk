@@ -1,8 +1,8 @@
-SYNTH_NETLIST := build/synth/vdu.v
+SYNTH_NETLIST := $(GRADE_DIR)/synth/vdu.v
 SDC_PREFIX ?= vdu
 FLOW_SDC := constraints/$(SDC_PREFIX)_flow.sdc
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(GRADE_DIR)/synth
 SYNTH_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_STDCELL_LIB := $(SYNTH_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_SRAM_LIB := $(SYNTH_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -19,7 +19,7 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT_DIR=$(SYNTH_DIR) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_OUT_DIR=$(SYNTH_DIR) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # The equivalence check refuses paths through symbolic links and inputs in
@@ -32,7 +32,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(SYNTH_DIR)/equiv
 	mkdir -p $(SYNTH_DIR)/equiv
-	gatesyn ref --top vdu -G LANES=4 --lib $(SYNTH_STDCELL_LIB) --lib $(SYNTH_SRAM_LIB) --remove-port scan_out \
+	gatesyn ref --top vdu -G LANES=4 $(RTL_DEFINES:%=-D %) --lib $(SYNTH_STDCELL_LIB) --lib $(SYNTH_SRAM_LIB) --remove-port scan_out \
 	    --findings $(SYNTH_DIR)/equiv/ref.findings -o $(SYNTH_DIR)/equiv/ref.v $(SYNTH_RTL)
 	perl -0777 -pe 's/,\s*scan_out(\s*[,)])/$$1/; s/^(\s*)output\s+\[15:0\]\s+scan_out;/$$1wire [15:0] scan_out;/m' \
 	    $(EQUIV_NETLIST) > $(SYNTH_DIR)/equiv/vdu.v
@@ -61,25 +61,25 @@ equiv: $(EQUIV_NETLIST)
 # ECO REVISION
 # The patched RTL is synthesized with the same script, so that the ECO's hand-made flops can take
 # the names that synthesis gives them and the equivalence check can pair them.
-ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/vdu.v
-ECO_SYNTH_RTL = $(sort $(wildcard build/eco/rtl/*.sv))
+ECO_SYNTH_RTL = $(sort $(wildcard $(ECO_DIR)/rtl/*.sv))
 
 .PHONY: eco-synth eco-equiv
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_DIR)/synth.stamp: build/eco/rtl.done FORCE
+$(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/rtl.done FORCE
 	$(call stamp,$(ECO_SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk,)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_RTL_DIR=build/eco/rtl SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) gatesyn tools/synth.tcl \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_RTL_DIR=$(ECO_DIR)/rtl SYNTH_OUT_DIR=$(ECO_SYNTH_DIR) gatesyn tools/synth.tcl \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 
 # The ECO's final netlist against the patched RTL, as the base's against its own.
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(MAKE) equiv SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_SYNTH_RTL)" \
-	  EQUIV_NETLIST=$(or $(ECO_EQUIV_NETLIST),build/eco/layout/final.v)
+	  EQUIV_NETLIST=$(or $(ECO_EQUIV_NETLIST),$(ECO_DIR)/layout/final.v)

@@ -5,6 +5,9 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_lib $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 set flow_sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/vdu_flow.sdc"}]
+# The speed grade's structure is selected by a define (VDU_175), as the sign-off's design
+# description gives it.
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 
 set_thread_count 4
 
@@ -33,7 +36,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top vdu -parameter LANES=4 [lsort [glob $rtl_dir/*.sv]]
+set define_args {}
+foreach define $defines {
+    lappend define_args -define $define
+}
+read_rtl -top vdu -parameter LANES=4 {*}$define_args [lsort [glob $rtl_dir/*.sv]]
 link_design vdu
 
 # An always-enabled clock gate would otherwise be replaced by a wire.
