@@ -1,9 +1,33 @@
+# SPEED GRADE
+# GRADE=175 builds the 175 MHz grade VDU-175: its constraints, the define that selects its RTL
+# structure, its sign-off configuration and build folders of its own under build/vdu175. The
+# default builds the 150 MHz grade in build/.
+GRADE ?= 150
+ifeq ($(GRADE),150)
+GRADE_NAME := vdu
+GRADE_DIR := build
+RTL_DEFINES :=
+GRADE_DESIGN := design.json
+ECO_DESIGN := eco/design.json
+else ifeq ($(GRADE),175)
+GRADE_NAME := vdu175
+GRADE_DIR := build/vdu175
+SDC_PREFIX := vdu175
+RTL_DEFINES := VDU_175
+GRADE_DESIGN := design175.json
+ECO_DESIGN := eco/design175.json
+else
+$(error GRADE is 150 or 175)
+endif
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+ECO_DIR := $(GRADE_DIR)/eco
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/check_sim.mk
 
 OPENROAD ?= openroad
-SIGNOFF_EARLY_DIR := build/signoff_early
+SIGNOFF_EARLY_DIR := $(GRADE_DIR)/signoff_early
 CHECK_DIR := $(LAYOUT_DIR)/check
 FLOW_SETTINGS := flow/settings.tcl
 SDC_FILES := $(FLOW_SDC) $(wildcard constraints/*.sdc)
@@ -52,10 +76,10 @@ $(eval $(call layout_stage,report_shift,detail_place,$(SDC_FILES),detail_place_s
 # EARLY SIGN-OFF
 # Its stamp and mark stay beside the layout: the sign-off folder takes no other files.
 $(LAYOUT_DIR)/early.stamp: $(LAYOUT_DIR)/detail_place.stamp FORCE
-	$(call stamp,signoff/vdu.toml $(SDC_FILES),$(LAYOUT_DIR)/detail_place.stamp)
+	$(call stamp,$(SIGNOFF_CONFIG) $(SDC_FILES),$(LAYOUT_DIR)/detail_place.stamp)
 
 $(LAYOUT_DIR)/early.done: $(LAYOUT_DIR)/early.stamp | $(LAYOUT_DIR)/detail_place.odb
-	signoff run signoff/vdu.toml -j $(LAYOUT_THREADS) --early $(LAYOUT_DIR)/detail_place.def --out $(SIGNOFF_EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --early $(LAYOUT_DIR)/detail_place.def --out $(SIGNOFF_EARLY_DIR)
 	touch $@
 
 early: $(LAYOUT_DIR)/early.done
@@ -111,17 +135,23 @@ check-slack: $(LAYOUT_DIR)/detail_place_timing.rpt $(LAYOUT_DIR)/detail_place_sh
 
 # FUNCTION
 # The sign-off's bench, coverage and mutants on the RTL, the model's self-test, the FFT unit test
-# and the bench at two lanes.
+# and the bench at two lanes. The 175 MHz grade runs the sign-off's bench on its own structure at
+# its own period, and the FFT unit test and the bench at two lanes with its define; its coverage
+# and mutants run in its whole sign-off (make signoff), which would take CI past its time.
+FUNCTION_GROUPS_150 := lock,design,bench,coverage,mutants
+FUNCTION_GROUPS_175 := lock,design,bench
+GRADE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
+
 function:
-	signoff run signoff/vdu.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(FUNCTION_GROUPS_$(GRADE)) --out $(GRADE_DIR)/ci/function
 	python3 model/vdu_model.py --selftest
-	tests/fft/run.sh
-	LANES=2 tools/sim_bench.sh
+	DEFINES="$(RTL_DEFINES)" tests/fft/run.sh
+	LANES=2 DESIGN=$(GRADE_DESIGN) DEFINES="$(RTL_DEFINES)" PERIOD_NS=$(GRADE_PERIOD_NS) tools/sim_bench.sh
 
 # DOCUMENTS
 # The ECO revision's RTL with the base testbench, in the sign-off's checks.
-eco-function: build/eco/rtl.done
-	signoff run signoff/vdu.toml -D variant=eco -j 8 --only lock,design,bench --out build/ci/eco-function
+eco-function: $(ECO_DIR)/rtl.done
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j 8 --only lock,design,bench --out $(GRADE_DIR)/ci/eco-function
 
 docs:
 	@mkdir -p build/doc
@@ -148,28 +178,54 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
 # SIGN-OFF
-# The whole sign-off of each revision, one after the other, each followed by our own checks and
-# by its hand-off views with their checks.
-# Every step runs, and the target fails if any of them failed.
+# The whole sign-off of each revision of each grade, one after the other, each followed by our
+# own checks and by its hand-off views with their checks: vdu-base, vdu-eco, then vdu175-base and
+# vdu175-eco. Every step runs, and the target fails if any of them failed. signoff-grade does
+# one grade (GRADE=150 or 175).
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: gds eco-gds
+.PHONY: signoff-grade
+
+signoff:
 	@status=0; \
-	signoff run signoff/vdu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-grade GRADE=150 || status=1; \
+	$(MAKE) signoff-grade GRADE=175 || status=1; \
+	if [ $$status != 0 ]; then echo "make signoff: a grade above failed"; fi; exit $$status
+
+signoff-grade: gds eco-gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-slack check-clock check-clock-fails check-route scan-shift x-check \
 	  $(LAYOUT_DIR)/detail_route_shift.tsv || status=1; \
 	$(MAKE) -j 3 views VARIANT=base LAYOUT_THREADS=4 || status=1; \
 	$(MAKE) check-views check-views-fails check-views-timing-fails VARIANT=base || status=1; \
-	signoff run signoff/vdu.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) -j 3 views VARIANT=eco LAYOUT_THREADS=4 || status=1; \
 	$(MAKE) check-views VARIANT=eco || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a step above failed"; fi; exit $$status
 
-ci: function eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
+# CONTINUOUS INTEGRATION
+# The 150 MHz grade to GDS with its ECO, and beside it, on cores of its own, the 175 MHz grade's
+# function checks, the ECO's RTL and blanking runs on it, and its flow through placement with the
+# placed checks and the early sign-off. Each grade's targets run in order.
+CI_150 := function eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
 	scan-shift-fails x-check x-check-fails early gds check-route equiv-routed eco-bench eco \
 	eco-check-route eco-equiv-routed
+CI_175 := function eco-function place check-slack check-floorplan early eco-bench
+CI_175_CPUS ?= 8-14
+
+.PHONY: ci-150 ci-175
+
+ci:
+	$(MAKE) -j 2 ci-150 ci-175
+
+ci-150:
+	$(MAKE) -j 1 GRADE=150 $(CI_150)
+
+ci-175:
+	$(MAKE) -j 1 GRADE=175 LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_175)
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
@@ -266,7 +322,6 @@ check-clock-fails: $(LAYOUT_DIR)/detail_place.odb
 # means that the base has moved under the patch, so it fails like a rejected one.
 .PHONY: eco-rtl
 
-ECO_DIR := build/eco
 ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv))
 
 $(ECO_DIR)/rtl.stamp: FORCE
@@ -291,16 +346,18 @@ eco-rtl: $(ECO_DIR)/rtl.done
 ECO_BLANK_RUNS := blank_single:12 blank_all:13 blank_write_slot:14 blank_queue_full:15 \
 	blank_reset:16 blank_cases:17
 
-$(ECO_DIR)/blank_design.json: eco/design.json Makefile
+$(ECO_DIR)/blank_design.json: $(ECO_DESIGN) Makefile
 	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open("eco/design.json")); \
+	python3 -c 'import json, sys; d = json.load(open("$(ECO_DESIGN)")); \
 	  d["bench"]["files"] = ["eco/blank_runs.sv"] + d["bench"]["files"]; \
 	  d["bench"]["plusargs"] = ["+test=%s +seed=%s" % tuple(r.split(":")) for r in sys.argv[1:]]; \
 	  json.dump(d, open("$@", "w"), indent=2)' $(ECO_BLANK_RUNS)
 
+ECO_BENCH_ENV = DESIGN=$(ECO_DIR)/blank_design.json DEFINES="$(RTL_DEFINES)" PERIOD_NS=$(GRADE_PERIOD_NS)
+
 eco-bench: $(ECO_DIR)/rtl.done $(ECO_DIR)/blank_design.json
-	DESIGN=$(ECO_DIR)/blank_design.json tools/sim_bench.sh
-	DESIGN=$(ECO_DIR)/blank_design.json LANES=2 tools/sim_bench.sh
+	$(ECO_BENCH_ENV) tools/sim_bench.sh
+	$(ECO_BENCH_ENV) LANES=2 tools/sim_bench.sh
 
 # ECO LAYOUT
 # The ECO stage patches the routed base. It reruns when the base's stamp or the content of its
@@ -357,12 +414,12 @@ VARIANT ?= base
 VIEWS_LAYOUT_DIR_base = $(LAYOUT_DIR)
 VIEWS_LAYOUT_DIR_eco = $(ECO_DIR)/layout
 VIEWS_LAYOUT_DIR ?= $(VIEWS_LAYOUT_DIR_$(VARIANT))
-VIEWS_DIR := build/views/$(VARIANT)
-VIEWS_BROKEN_DIR := build/views/$(VARIANT)-broken
+VIEWS_DIR := $(GRADE_DIR)/views/$(VARIANT)
+VIEWS_BROKEN_DIR := $(GRADE_DIR)/views/$(VARIANT)-broken
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_SOURCE = $(addprefix $(VIEWS_LAYOUT_DIR)/,final.odb final.def final.v vdu.gds)
-VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/vdu_func.sdc
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/model_sdc/$(SDC_PREFIX)_func.sdc
 VIEWS := $(addprefix $(VIEWS_DIR)/vdu,.gds .lef .v $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) \
 	$(VIEWS_MODES:%=_%.sdc))
 
@@ -408,7 +465,7 @@ check_views_sdc = VIEWS_DIR=$(1) VIEWS_MODE=$(2) LAYOUT_DIR=$(VIEWS_LAYOUT_DIR) 
 
 # Each corner's views are then timed flat and as a model against the sign-off's figures of the same
 # layout (its run in VIEWS_SIGNOFF_DIR).
-VIEWS_SIGNOFF_DIR ?= build/signoff/vdu-$(VARIANT)
+VIEWS_SIGNOFF_DIR ?= build/signoff/$(GRADE_NAME)-$(VARIANT)
 check_views_timing = SDC_PREFIX=$(SDC_PREFIX) taskset -c $(LAYOUT_CPUS) python3 scripts/check_views_timing.py $(1) $(VIEWS_LAYOUT_DIR) \
 	$(VIEWS_SIGNOFF_DIR) $(1)/timing
 
@@ -418,7 +475,7 @@ check-views: $(VIEWS)
 	$(call check_views_timing,$(VIEWS_DIR))
 
 # The slow corner's views extracted as release 1.1 extracted them must fail the timing check.
-VIEWS_OLD_DIR := build/views/$(VARIANT)-old
+VIEWS_OLD_DIR := $(GRADE_DIR)/views/$(VARIANT)-old
 
 check-views-timing-fails: $(VIEWS)
 	rm -rf $(VIEWS_OLD_DIR)
