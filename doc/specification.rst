@@ -303,7 +303,7 @@ Latency of the 175 MHz grade
 ----------------------------
 
 The grade (define ``VDU_175``, ``clk`` at 5.714 ns) adds two registers on a
-detection's path and two off it. The locked testbench's latency run measures
+detection's path and three off it. The locked testbench's latency run measures
 85 cycles behind a running slot at four lanes and 117 at two, so the grade
 has 8 cycles of room at either count. It uses two.
 
@@ -338,9 +338,18 @@ The added registers:
 - The read sequencer keeps its own copies of the queue's full and near-full
   flags for ``det_ready``, loaded like the flags, so that they can be placed
   at the ingress. They add no cycle.
-- The ingress beat register loads through a data enable instead of a clock
-  gate, because ``det_valid`` arrives too late for a gate that is clocked
-  ahead of its registers. It adds no cycle.
+- The ingress beat register loads every cycle, without its clock gate,
+  because ``det_valid`` arrives too late for a gate that is clocked ahead of
+  its registers, and a data enable would carry it to all 67 flops. Only
+  ``beat_valid`` takes the accept, and every reader of the beat is
+  qualified by it. It adds no cycle.
+- The ingress registers its commit from the next state of the beat and
+  framing registers, so that ``det_ready`` comes from flops through two
+  gates. It adds no cycle, since the register holds what the gates gave
+  before.
+- Each of the header queue's 16 groups has its own copy of the low four
+  select bits, loaded from the read slot with the shared select, and placed
+  with the group's entries. It adds no cycle.
 
 The testbench at 5.714 ns measures 75 cycles alone and 87 behind a running
 slot at four lanes, 107 and 119 at two, with 32.0 and 64.0 cycles a

@@ -46,11 +46,27 @@ module vdu_header_queue (
   end
 
   // GROUP STAGE
+`ifdef VDU_175
+  // Each group has its own copy of the low select bits, placed with its
+  // entries, in place of one register that fans out over both strips.
+  for (genvar group = 0; group < 16; group++) begin : g_group
+    logic [3:0] group_select;
+
+    always_ff @(posedge clk) begin
+      group_select <= read_slot[3:0];
+    end
+
+    always_ff @(posedge clk) begin
+      group_data[group] <= entry[group * 16 + int'(group_select)];
+    end
+  end
+`else
   for (genvar group = 0; group < 16; group++) begin : g_group
     always_ff @(posedge clk) begin
       group_data[group] <= entry[group * 16 + int'(select_1[3:0])];
     end
   end
+`endif
 
   // FINAL STAGE
   always_ff @(posedge clk) begin

@@ -63,14 +63,16 @@ module vdu_ingress (
   end
 
 `ifdef VDU_175
-  // The beat loads through a data enable, because det_valid arrives too late
-  // for a clock gate, which is clocked ahead of its registers.
+  // The beat register loads every cycle. det_valid arrives too late for a
+  // clock gate, which is clocked ahead of its registers, and a data enable
+  // would carry it to all 67 flops in the three ingress boxes. Every reader
+  // of the beat (header_beat, channel_beat, drop_event, and the header and
+  // channel registers behind them) is qualified by beat_valid, which alone
+  // takes accept.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_first   <= det_first;
-      beat_data    <= det_data;
-      beat_nd_code <= nd_code;
-    end
+    beat_first   <= det_first;
+    beat_data    <= det_data;
+    beat_nd_code <= nd_code;
   end
 `else
   vdu_clock_gate u_beat_gate (
@@ -90,7 +92,9 @@ module vdu_ingress (
   // FRAMING
   assign header_beat  = beat_valid & beat_first;
   assign channel_beat = beat_valid & ~beat_first & open;
+`ifndef VDU_175
   assign commit       = channel_beat & (beat_count == 3'd5);
+`endif
   assign drop_event   = beat_valid & ~beat_first & ~open;
   assign early_event  = header_beat & open;
 
@@ -106,6 +110,37 @@ module vdu_ingress (
       beat_count <= beat_count + 3'd1;
     end
   end
+
+`ifdef VDU_175
+  // COMMIT REGISTER
+  // The commit is registered from the next state of the beat and framing
+  // registers, so that det_ready comes from flops through two gates.
+  logic       commit_reg;
+  logic       open_next;
+  logic [2:0] beat_count_next;
+
+  always_comb begin
+    open_next       = open;
+    beat_count_next = beat_count;
+    if (header_beat) begin
+      open_next       = 1'b1;
+      beat_count_next = 3'd0;
+    end else if (channel_beat) begin
+      open_next       = ~commit;
+      beat_count_next = beat_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_reg <= 1'b0;
+    end else begin
+      commit_reg <= accept & ~det_first & open_next & (beat_count_next == 3'd5);
+    end
+  end
+
+  assign commit = commit_reg;
+`endif
 
   // CHANNEL WRITE REQUEST
   assign channel_write = channel_beat;
