@@ -38,9 +38,9 @@ foreach macro [sram_instances] {
   }
 }
 
-# The queue's entries and group registers are split by index between the north and south
-# strips, so that each group's read mux stays in one strip; its select and read registers
-# sit with the sequencer, between the strips. Without such names the queue is halved as found.
+# The queue's entries, group registers and the 175 MHz grade's group select copies are split
+# by index between the north and south strips, so that each group's read mux stays in one
+# strip; the shared select and read registers sit with the sequencer, between the strips. Without such names the queue is halved as found.
 set queue_count {}
 set queue_cells 0
 foreach inst [instances_of $unit_pattern(queue)] {

@@ -75,7 +75,7 @@ set unit_pattern(lane) {*lane*}
 set unit_pattern(fold) {u_fold_selector u_egress}
 set unit_pattern(port) {u_cfg_port u_cfg_reset}
 set unit_pattern(reset) {u_main_reset}
-set queue_split {g_entry group_data}     ;# registers split by index between the two strips
+set queue_split {g_entry group_data g_group} ;# registers split by index between the two strips
 set label_fanout 12
 set label_rounds 60
 set mouth_width 160.0                    ;# east of the field, for the sequencer and read stream
