@@ -7,9 +7,9 @@ mutant=${1:-}
 budget=${2:-1800}
 threads=${THREADS:-3}
 case $mutant in
-  peak3|fft1|version) ;;
+  peak3|fft1|version|twiddle175) ;;
   *)
-    echo "usage: tools/mutant_equiv.sh peak3|fft1|version [seconds]" >&2
+    echo "usage: tools/mutant_equiv.sh peak3|fft1|version|twiddle175 [seconds]" >&2
     exit 2
     ;;
 esac
@@ -27,6 +27,8 @@ cp rtl/*.sv "$work/mutant/"
 edit() {
   perl -0777 -i -pe "$2 or die 'no match in $1\n'" "$work/mutant/$1"
 }
+
+defines=()
 
 case $mutant in
   peak3)
@@ -52,6 +54,17 @@ case $mutant in
     # the bad input: VERSION reads revision 2
     edit vdu_regs.sv "s/16'h5644, 8'h01/16'h5644, 8'h02/"
     ;;
+  twiddle175)
+    # 175 MHz grade, lane 1: bit 4 of the high partial product in_re * 128 (W16^4) set in re_s_high
+    defines=(-D VDU_175)
+    edit vdu_fft_twiddle16.sv 's/module vdu_fft_twiddle16 \(/module vdu_fft_twiddle16 #(parameter bit FLIP = 0) (/'
+    edit vdu_fft_twiddle16.sv 's/re_s_high\s+<= re_high\[s_index\];/re_s_high     <= re_high[s_index] ^ ((FLIP && s_index == 3\x27d4) ? 27\x27sd16 : 27\x27sd0);/'
+    edit vdu_fft_stage2.sv 's/module vdu_fft_stage2 \(/module vdu_fft_stage2 #(parameter bit FLIP = 0) (/'
+    edit vdu_fft_stage2.sv 's/vdu_fft_twiddle16 u_twiddle/vdu_fft_twiddle16 #(.FLIP(FLIP)) u_twiddle/'
+    edit vdu_fft32.sv 's/module vdu_fft32 \(/module vdu_fft32 #(parameter bit FLIP2 = 0) (/'
+    edit vdu_fft32.sv 's/vdu_fft_stage2 u_stage2/vdu_fft_stage2 #(.FLIP(FLIP2)) u_stage2/'
+    edit vdu_lane.sv 's/vdu_fft32 u_fft/vdu_fft32 #(.FLIP2(LANE_INDEX == 1)) u_fft/'
+    ;;
 esac
 diff -r "$work/golden" "$work/mutant" > "$work/mutation.diff" || true
 
@@ -63,12 +76,12 @@ stdcell_lib=$lib/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib=$lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 for design in golden mutant; do
-  gatesyn ref --top vdu -G LANES=4 --lib "$stdcell_lib" --lib "$sram_lib" \
+  gatesyn ref --top vdu -G LANES=4 "${defines[@]}" --lib "$stdcell_lib" --lib "$sram_lib" \
     --findings "$work/in/$design.findings" -o "$work/in/$design.v" "$work/$design"/*.sv \
     > "$work/$design.ref.log" 2>&1 || { tail -n 20 "$work/$design.ref.log"; exit 1; }
 done
 
-gatesyn --top vdu -G LANES=4 --lib "$stdcell_lib" --lib "$sram_lib" \
+gatesyn --top vdu -G LANES=4 "${defines[@]}" --lib "$stdcell_lib" --lib "$sram_lib" \
   --lef "$lib/sg13g2_stdcell/lef/sg13g2_tech.lef" --lef "$lib/sg13g2_stdcell/lef/sg13g2_stdcell.lef" \
   --lef "$lib/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" --same-polarity --threads "$threads" \
   --stages "$work/in/stages" -o "$work/in/net.v" "$work/mutant"/*.sv \
