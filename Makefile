@@ -169,6 +169,8 @@ equiv-placed: $(LAYOUT_DIR)/detail_place.odb
 # marker must fail.
 check-route: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/detail_route_timing.rpt
 	python3 scripts/check_router.py $(LAYOUT_DIR)/detail_route_drc.rpt signoff/pending
+	@if [ -e $(LAYOUT_DIR)/route_repair_drc.rpt ]; then \
+	  python3 scripts/check_router.py $(LAYOUT_DIR)/route_repair_drc.rpt signoff/pending; fi
 	@if python3 scripts/check_router.py tests/cases/router_drc.rpt /dev/null; then \
 	  echo "the router check passed a report with a marker"; exit 1; fi
 	python3 scripts/check_slack.py $(LAYOUT_DIR)/detail_route_timing.rpt signoff/pending routed_slack
@@ -238,7 +240,19 @@ FORCE:
 $(eval $(call layout_stage,cts,detail_place,$(SDC_FILES),cts.odb))
 $(eval $(call layout_stage,cts_repair,cts,$(SDC_FILES),cts_repair.odb))
 $(eval $(call layout_stage,global_route,cts_repair,$(SDC_FILES),global_route.odb))
-$(eval $(call layout_stage,detail_route,global_route,$(SDC_FILES),detail_route.odb))
+
+# The detailed route ends with a repair of the endpoints that the extracted routes leave short,
+# which changes nothing on a layout that meets timing.
+$(LAYOUT_DIR)/detail_route.stamp: $(LAYOUT_DIR)/global_route.stamp FORCE
+	$(call stamp,$(FLOW_SETTINGS) flow/detail_route.tcl flow/route_repair.tcl flow/extract.tcl tools/layout.mk \
+	  $(SDC_FILES),$(LAYOUT_DIR)/global_route.stamp)
+
+$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/detail_route.stamp | $(LAYOUT_DIR)/global_route.odb
+	rm -f $(LAYOUT_DIR)/route_repair.rpt $(LAYOUT_DIR)/route_repair_drc.rpt
+	$(call run_layout_stage,detail_route)
+	$(call extract_layout,$(LAYOUT_DIR)/detail_route.def,$(LAYOUT_DIR)/route_repair_input.spef)
+	$(call run_layout_stage,route_repair)
+	@cat $(LAYOUT_DIR)/route_repair.rpt
 $(eval $(call layout_stage,finish,detail_route,$(SDC_FILES),final.odb))
 
 # ROUTED TIMING

@@ -9,7 +9,16 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, next to its pin.
-buffer_ports
+if {$port_buffer_cell eq ""} {
+  buffer_ports
+} else {
+  buffer_ports -buffer_cell $port_buffer_cell
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 # REPAIR AT BOTH CORNERS
 # Setup is repaired with a little margin for the routes to come; hold with the margin that

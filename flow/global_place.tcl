@@ -316,4 +316,46 @@ puts "Register groups held together: $grouped"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# GROUP SELECT COPIES
+# Each of the 175 MHz grade's group select copies drives one group's multiplexer, spread along
+# its strip, and the placer leaves it at the end of its loads' box nearest the read slot, up to
+# 1.1 mm from its farthest load. It goes to the centre of its loads, through one level of
+# repeaters, and the detailed placement legalizes it.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match $group_select_pattern [plain_name $inst]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set output [$load getFirstOutput]
+    if {[[$load getMaster] getName] ne "" && [string match {sg13g2_buf_*} [[$load getMaster] getName]] \
+        && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach next [[$output getNet] getITerms] {
+        if {![$next isOutputSignal]} {
+          lappend loads $next
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $loads]} {
+    $inst setLocation [um [expr {$sum_x / [llength $loads]}]] [um [expr {$sum_y / [llength $loads]}]]
+    incr centred
+  }
+}
+puts "Group select copies moved to their loads' centre: $centred"
+
 save_stage global_place

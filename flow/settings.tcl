@@ -90,6 +90,7 @@ set reset_box_size {40.0 40.0}
 set place_density 0.66
 set register_group_gates {u_header_queue.g_entry*.u_gate.u_cell u_egress.g_entry*.u_gate.u_cell}
 set register_group_weight 10               ;# weight of a group's gated clock net; 30 and 100 clumped the queue strips
+set group_select_pattern {u_header_queue.g_group*.group_select*} ;# the 175 MHz grade's select copies
 set setup_margin 0.0
 set repair_max_slew 1.0
 set repair_rounds 2
@@ -543,7 +544,19 @@ set recover_power_percent 100
 set eco_endpoint_pins {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.nd_code*/D \
   u_cfg_port.hold_wdata*/D u_read_sequencer.slot_k*/D}
 set hold_margin 0.1                      ;# hold into the SRAMs needs it
+
+# PORT BUFFERS
+# The 175 MHz grade keeps the port budgets in ns in a shorter period, and the wires from the
+# north pins to the scan chains' first flops run up to 1.4 mm, which the global routes
+# underestimate: a downsized buf_1 there left scan_in[5] 0.336 ns short at routing. Its port
+# buffers are strong, and no repair resizes them.
+set speed_grade [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "vdu"}]
+set port_buffer_cell [dict get {vdu {} vdu175 sg13g2_buf_8} $speed_grade]
 set repair_setup_margin 0.05             ;# ns, trial
+set route_repair_margin 0.02             ;# ns, on the extracted routes
+set eco_room_pins {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.nd_code*/D}
+set eco_room 1.0                         ;# ns, what the blanking ECO took at the read-back
+set eco_room_rounds 20
 
 # ROUTING
 set min_signal_layer Metal2
