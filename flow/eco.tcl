@@ -323,7 +323,29 @@ for {set channel 0} {$channel < 12} {incr channel} {
 
 # SCAN
 # Each new flop goes into its clock's chain right after the nearest flop on its own leaf that
-# has a successor, which then takes its scan input from the new flop.
+# has a successor, which then takes its scan input from the new flop. Where hold repair put
+# buffers or delay cells between the two, the new flop goes in after them.
+proc scan_successor {flop} {
+  set net [pin_net $flop Q]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+        return $iterm
+      }
+      set load [$iterm getInst]
+      if {[llength [$net getITerms]] == 2 && [regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$load getMaster] getName]]} {
+        set next [[$load getFirstOutput] getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
 proc stitch {flop} {
   set place [location $flop]
   set best NULL
@@ -333,12 +355,7 @@ proc stitch {flop} {
     if {$other eq $flop || $other in $::added} {
       continue
     }
-    set successor NULL
-    foreach iterm [[pin_net $other Q] getITerms] {
-      if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
-        set successor $iterm
-      }
-    }
+    set successor [scan_successor $other]
     if {$successor ne "NULL" && [distance [location $other] $place] < $best_distance} {
       set best_distance [distance [location $other] $place]
       set best [list $other $successor]
@@ -348,7 +365,7 @@ proc stitch {flop} {
     error "no chain flop on the leaf of [plain_name $flop]"
   }
   lassign $best previous successor
-  attach $flop $::scan_data_pin [pin_net $previous Q]
+  attach $flop $::scan_data_pin [$successor getNet]
   attach [$successor getInst] $::scan_data_pin [pin_net $flop Q]
 }
 
