@@ -64,7 +64,7 @@ $(LAYOUT_DIR)/$(4): $(LAYOUT_DIR)/$(1).stamp | $(LAYOUT_DIR)/$(2).odb
 endef
 
 $(eval $(call layout_stage,macros,floorplan,,macros.odb))
-$(eval $(call layout_stage,pins,macros,,pins.odb))
+$(eval $(call layout_stage,pins,macros,flow/pins_release.tcl,pins.odb))
 $(eval $(call layout_stage,scan_swap,pins,,scan_swap.odb))
 $(eval $(call layout_stage,grid,scan_swap,,grid.odb))
 $(eval $(call layout_stage,global_place,grid,$(SDC_FILES),global_place.odb))

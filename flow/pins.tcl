@@ -18,6 +18,15 @@ proc port_names {patterns} {
   return [lsort -unique $names]
 }
 
+# FROZEN PINS
+# The 175 MHz grade takes the 150 MHz grade's slot, so its pins are those of release 1.2's
+# routed base, as written by scripts/pins_from_def.py.
+if {$frozen_pins ne ""} {
+  source $frozen_pins
+  save_stage pins
+  exit
+}
+
 # EDGES
 # Detection inputs face the west mouths of the channels, results leave at the centre of
 # the east edge, and the register port sits at the centre of the north edge.

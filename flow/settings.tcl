@@ -43,6 +43,8 @@ set west_pins {det_*}
 set east_pins {res_*}
 set res_span 400.0                       ;# centred on the east edge
 set cfg_span 600.0                       ;# centred on the north edge
+set frozen_pins [dict get {vdu {} vdu175 flow/pins_release.tcl} \
+  [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "vdu"}]]  ;# the 175 MHz grade's, from release 1.2
 
 # SCAN
 set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
