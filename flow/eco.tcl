@@ -323,25 +323,32 @@ for {set channel 0} {$channel < 12} {incr channel} {
 
 # SCAN
 # Each new flop goes into its clock's chain right after the nearest flop on its own leaf that
-# has a successor, which then takes its scan input from the new flop. Where hold repair put
-# buffers or delay cells between the two, the new flop goes in after them.
+# has a successor, which then takes its scan input from the new flop. Repair may have put
+# buffers, delay cells or inverter pairs between the two; the new flop then takes the flop's
+# output itself, and the successor the new flop's.
 proc scan_successor {flop} {
-  set net [pin_net $flop Q]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
-        return $iterm
-      }
-      set load [$iterm getInst]
-      if {[llength [$net getITerms]] == 2 && [regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$load getMaster] getName]]} {
-        set next [[$load getFirstOutput] getNet]
+  set todo [list [list [pin_net $flop Q] 0]]
+  for {set depth 0} {$depth < 6 && [llength $todo]} {incr depth} {
+    set next {}
+    foreach entry $todo {
+      lassign $entry net inverted
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq $::scan_data_pin && !$inverted} {
+          return $iterm
+        }
+        if {[regexp {^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$} $master -> kind]} {
+          set output [[$iterm getInst] getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$inverted ^ [string match inv_* $kind]}]]
+          }
+        }
       }
     }
-    set net $next
+    set todo $next
   }
   return NULL
 }
@@ -365,7 +372,7 @@ proc stitch {flop} {
     error "no chain flop on the leaf of [plain_name $flop]"
   }
   lassign $best previous successor
-  attach $flop $::scan_data_pin [$successor getNet]
+  attach $flop $::scan_data_pin [pin_net $previous Q]
   attach [$successor getInst] $::scan_data_pin [pin_net $flop Q]
 }
 
