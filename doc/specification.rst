@@ -302,10 +302,10 @@ empty at the header.
 Latency of the 175 MHz grade
 ----------------------------
 
-The grade (define ``VDU_175``, ``clk`` at 5.714 ns) adds two registers on a
-detection's path and three off it. The locked testbench's latency run measures
-85 cycles behind a running slot at four lanes and 117 at two, so the grade
-has 8 cycles of room at either count. It uses two.
+The grade (define ``VDU_175``, ``clk`` at 5.714 ns) adds no register on a
+detection's path, so its cycle counts are those of the 150 MHz design. The
+locked testbench's latency run measures 85 cycles behind a running slot at
+four lanes and 117 at two, which leaves 8 cycles of room at either count.
 
 =================================================================  ==========
 step                                                               cycles
@@ -314,27 +314,26 @@ input register, commit and slot start                              1
 wait for the running slot to end                                   0 to 12
 address register, SRAM read, capture register                      3
 merged read-stream register, lane input register                   2
-rotator (phase and operands, partial products, products,           4
-rounding sum)
-FFT to its first output (stage 1 to 5: 1, 8+4, 4+3, 2+1, 1+1)      25
+rotator (phase and operands, partial products, rounding sum)       3
+FFT to its first output (stage 1 to 5: 1, 8+3, 4+3, 2+1, 1+1)      24
 the other 31 outputs of the frame                                  31
 peak tracker (squares, sum, compare)                               3
 fold selection and result word                                     4
 egress FIFO and transfer                                           2
-**total at four lanes** (limit 93)                                 75 to 87
+**total at four lanes** (limit 93)                                 73 to 85
 second pass, two lanes only                                        32
-**total at two lanes** (limit 125)                                 107 to 119
+**total at two lanes** (limit 125)                                 105 to 117
 =================================================================  ==========
 
-The added registers:
+The grade's registers:
 
 - The rotator's four products are split on bits 6:0 and 14:7 of each
-  magnitude. The partial products are registered and summed into the
-  product registers a cycle later, and the rotator's valid and position
-  tags take the extra stage. The lane's latency becomes 63 cycles, and its
-  drain counter six bits wide.
-- Stage 2's constant twiddle products are split the same way, and the
-  stage's tags take the extra stage (8+4). The FFT's latency becomes 25.
+  magnitude. The eight partial products are registered in place of the
+  products, and the rounding sum into the rotator's output register adds
+  them directly, with a negated term taken as the complements of its two
+  partials. It adds no cycle, and the lane's latency stays 61.
+- Stage 2's constant twiddle products are split and registered the same
+  way. It adds no cycle, and the FFT's latency stays 24.
 - The read sequencer keeps its own copies of the queue's full and near-full
   flags for ``det_ready``, loaded like the flags, so that they can be placed
   at the ingress. They add no cycle.
@@ -351,8 +350,8 @@ The added registers:
   select bits, loaded from the read slot with the shared select, and placed
   with the group's entries. It adds no cycle.
 
-The testbench at 5.714 ns measures 75 cycles alone and 87 behind a running
-slot at four lanes, 107 and 119 at two, with 32.0 and 64.0 cycles a
+The testbench at 5.714 ns measures 73 cycles alone and 85 behind a running
+slot at four lanes, 105 and 117 at two, with 32.0 and 64.0 cycles a
 detection.
 
 

@@ -17,18 +17,10 @@ module vdu_cmul #(
   // Bits above the result are never needed, because sums are taken modulo 2**SW.
   localparam int SW = OUT_W + 14;
 
-  logic signed [SW-1:0] re_c;
-  logic signed [SW-1:0] im_s;
-  logic signed [SW-1:0] im_c;
-  logic signed [SW-1:0] re_s;
-  logic                 c_neg_q;
-  logic                 s_neg_q;
-  logic                 s_pos_q;
-
 `ifdef VDU_175
   // PARTIAL PRODUCTS
-  // Each magnitude is split at bit 7, and the two products are summed into
-  // the product registers a cycle later.
+  // Each magnitude is split at bit 7, and both products of a term go straight
+  // into the rounding sum.
   logic signed [W+7:0] re_c_low;
   logic signed [W+8:0] re_c_high;
   logic signed [W+7:0] im_s_low;
@@ -37,33 +29,63 @@ module vdu_cmul #(
   logic signed [W+8:0] im_c_high;
   logic signed [W+7:0] re_s_low;
   logic signed [W+8:0] re_s_high;
-  logic                c_neg_partial;
-  logic                s_neg_partial;
+  logic                c_neg_q;
+  logic                s_neg_q;
+  logic                s_pos_q;
 
   always_ff @(posedge clk) begin
-    re_c_low      <= in_re * $signed({1'b0, c_mag[6:0]});
-    re_c_high     <= in_re * $signed({1'b0, c_mag[14:7]});
-    im_s_low      <= in_im * $signed({1'b0, s_mag[6:0]});
-    im_s_high     <= in_im * $signed({1'b0, s_mag[14:7]});
-    im_c_low      <= in_im * $signed({1'b0, c_mag[6:0]});
-    im_c_high     <= in_im * $signed({1'b0, c_mag[14:7]});
-    re_s_low      <= in_re * $signed({1'b0, s_mag[6:0]});
-    re_s_high     <= in_re * $signed({1'b0, s_mag[14:7]});
-    c_neg_partial <= c_neg;
-    s_neg_partial <= s_neg;
+    re_c_low  <= in_re * $signed({1'b0, c_mag[6:0]});
+    re_c_high <= in_re * $signed({1'b0, c_mag[14:7]});
+    im_s_low  <= in_im * $signed({1'b0, s_mag[6:0]});
+    im_s_high <= in_im * $signed({1'b0, s_mag[14:7]});
+    im_c_low  <= in_im * $signed({1'b0, c_mag[6:0]});
+    im_c_high <= in_im * $signed({1'b0, c_mag[14:7]});
+    re_s_low  <= in_re * $signed({1'b0, s_mag[6:0]});
+    re_s_high <= in_re * $signed({1'b0, s_mag[14:7]});
+    c_neg_q   <= c_neg;
+    s_neg_q   <= s_neg;
+    s_pos_q   <= ~s_neg;
   end
 
-  // PRODUCTS
-  always_ff @(posedge clk) begin
-    re_c    <= SW'(re_c_low) + (SW'(re_c_high) <<< 7);
-    im_s    <= SW'(im_s_low) + (SW'(im_s_high) <<< 7);
-    im_c    <= SW'(im_c_low) + (SW'(im_c_high) <<< 7);
-    re_s    <= SW'(re_s_low) + (SW'(re_s_high) <<< 7);
-    c_neg_q <= c_neg_partial;
-    s_neg_q <= s_neg_partial;
-    s_pos_q <= ~s_neg_partial;
+  // SIGNS AND ROUNDING
+  // A negated term is added as the complements of its two partials. Their two
+  // +1s, one of them at bit 7, join the rounding constant as 129 each.
+  logic [SW-1:0] term_re_c_low;
+  logic [SW-1:0] term_re_c_high;
+  logic [SW-1:0] term_im_s_low;
+  logic [SW-1:0] term_im_s_high;
+  logic [SW-1:0] term_im_c_low;
+  logic [SW-1:0] term_im_c_high;
+  logic [SW-1:0] term_re_s_low;
+  logic [SW-1:0] term_re_s_high;
+  logic [SW-1:0] round_re;
+  logic [SW-1:0] round_im;
+  logic [SW-1:0] sum_re;
+  logic [SW-1:0] sum_im;
+
+  always_comb begin
+    term_re_c_low  = SW'(re_c_low) ^ {SW{c_neg_q}};
+    term_re_c_high = (SW'(re_c_high) ^ {SW{c_neg_q}}) << 7;
+    term_im_s_low  = SW'(im_s_low) ^ {SW{s_neg_q}};
+    term_im_s_high = (SW'(im_s_high) ^ {SW{s_neg_q}}) << 7;
+    term_im_c_low  = SW'(im_c_low) ^ {SW{c_neg_q}};
+    term_im_c_high = (SW'(im_c_high) ^ {SW{c_neg_q}}) << 7;
+    term_re_s_low  = SW'(re_s_low) ^ {SW{s_pos_q}};
+    term_re_s_high = (SW'(re_s_high) ^ {SW{s_pos_q}}) << 7;
+    round_re       = SW'(8192) + SW'(129) * SW'(c_neg_q) + SW'(129) * SW'(s_neg_q);
+    round_im       = SW'(8192) + SW'(129) * SW'(c_neg_q) + SW'(129) * SW'(s_pos_q);
+    sum_re         = term_re_c_low + term_re_c_high + term_im_s_low + term_im_s_high + round_re;
+    sum_im         = term_im_c_low + term_im_c_high + term_re_s_low + term_re_s_high + round_im;
   end
 `else
+  logic signed [SW-1:0] re_c;
+  logic signed [SW-1:0] im_s;
+  logic signed [SW-1:0] im_c;
+  logic signed [SW-1:0] re_s;
+  logic                 c_neg_q;
+  logic                 s_neg_q;
+  logic                 s_pos_q;
+
   // PRODUCTS
   always_ff @(posedge clk) begin
     re_c    <= in_re * $signed({1'b0, c_mag});
@@ -74,7 +96,6 @@ module vdu_cmul #(
     s_neg_q <= s_neg;
     s_pos_q <= ~s_neg;
   end
-`endif
 
   // SIGNS AND ROUNDING
   // A negated term is added as its complement, and its +1 joins the rounding constant.
@@ -97,6 +118,7 @@ module vdu_cmul #(
     sum_re    = term_re_c + term_im_s + round_re;
     sum_im    = term_im_c + term_re_s + round_im;
   end
+`endif
 
   assign out_re = OUT_W'(sum_re >> 14);
   assign out_im = OUT_W'(sum_im >> 14);

@@ -14,11 +14,7 @@ module vdu_fft32 (
 );
 
   // From the in_pos = 0 input to the out_pos = 0 output
-`ifdef VDU_175
-  localparam int LATENCY = 25;
-`else
   localparam int LATENCY = 24;
-`endif
 
   // STAGE 1, SPAN 32, PRUNED
   logic               s1_valid;

@@ -70,34 +70,6 @@ module vdu_fft_stage2 (
   logic       product_valid;
   logic [4:0] product_pos;
 
-`ifdef VDU_175
-  // The twiddle's sign follows the partial products inside the multiplier, so
-  // only the tags need the extra stage here.
-  logic       partial_valid;
-  logic [4:0] partial_pos;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_valid      <= 1'b0;
-      op_pos        <= 5'd0;
-      partial_valid <= 1'b0;
-      partial_pos   <= 5'd0;
-      product_valid <= 1'b0;
-      product_pos   <= 5'd0;
-      out_valid     <= 1'b0;
-      out_pos       <= 5'd0;
-    end else begin
-      op_valid      <= bf_valid;
-      op_pos        <= bf_pos;
-      partial_valid <= op_valid;
-      partial_pos   <= op_pos;
-      product_valid <= partial_valid;
-      product_pos   <= partial_pos;
-      out_valid     <= product_valid;
-      out_pos       <= product_pos;
-    end
-  end
-`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid      <= 1'b0;
@@ -115,6 +87,5 @@ module vdu_fft_stage2 (
       out_pos       <= product_pos;
     end
   end
-`endif
 
 endmodule

@@ -14,8 +14,8 @@ module vdu_fft_twiddle16 (
 `ifdef VDU_175
   // CONSTANT PARTIAL PRODUCTS
   // |C| and |S| of W16^n are 0, 6270, 11585, 15137 or 16384, and S is never negative.
-  // Each constant is split at bit 7, and the two products of a term are summed
-  // into the product registers a cycle later.
+  // Each constant is split at bit 7, and both products of a term go straight
+  // into the rounding sum.
   localparam logic [14:0] CONSTANT [5] = '{15'd0, 15'd6270, 15'd11585, 15'd15137, 15'd16384};
 
   logic signed [25:0] re_low  [5];
@@ -68,33 +68,33 @@ module vdu_fft_twiddle16 (
   logic signed [26:0] im_c_high;
   logic signed [25:0] re_s_low;
   logic signed [26:0] re_s_high;
-  logic               c_neg_partial;
+  logic               c_neg;
 
   always_ff @(posedge clk) begin
-    re_c_low      <= re_low[c_index];
-    re_c_high     <= re_high[c_index];
-    im_s_low      <= im_low[s_index];
-    im_s_high     <= im_high[s_index];
-    im_c_low      <= im_low[c_index];
-    im_c_high     <= im_high[c_index];
-    re_s_low      <= re_low[s_index];
-    re_s_high     <= re_high[s_index];
-    c_neg_partial <= twiddle[2] & (twiddle[1:0] != 2'd0);
+    re_c_low  <= re_low[c_index];
+    re_c_high <= re_high[c_index];
+    im_s_low  <= im_low[s_index];
+    im_s_high <= im_high[s_index];
+    im_c_low  <= im_low[c_index];
+    im_c_high <= im_high[c_index];
+    re_s_low  <= re_low[s_index];
+    re_s_high <= re_high[s_index];
+    c_neg     <= twiddle[2] & (twiddle[1:0] != 2'd0);
   end
 
-  // PRODUCTS
-  logic signed [SW-1:0] re_c;
-  logic signed [SW-1:0] im_s;
-  logic signed [SW-1:0] im_c;
-  logic signed [SW-1:0] re_s;
-  logic                 c_neg;
+  // SIGNS AND ROUNDING
+  // A negated term is added as the complements of its two partials. Their two
+  // +1s, one of them at bit 7, join the rounding constant as 129 each.
+  logic [SW-1:0] sum_re;
+  logic [SW-1:0] sum_im;
 
-  always_ff @(posedge clk) begin
-    re_c  <= SW'(re_c_low) + (SW'(re_c_high) <<< 7);
-    im_s  <= SW'(im_s_low) + (SW'(im_s_high) <<< 7);
-    im_c  <= SW'(im_c_low) + (SW'(im_c_high) <<< 7);
-    re_s  <= SW'(re_s_low) + (SW'(re_s_high) <<< 7);
-    c_neg <= c_neg_partial;
+  always_comb begin
+    sum_re = (SW'(re_c_low) ^ {SW{c_neg}}) + ((SW'(re_c_high) ^ {SW{c_neg}}) << 7)
+           + SW'(im_s_low) + (SW'(im_s_high) << 7)
+           + (SW'(8192) + SW'(129) * SW'(c_neg));
+    sum_im = (SW'(im_c_low) ^ {SW{c_neg}}) + ((SW'(im_c_high) ^ {SW{c_neg}}) << 7)
+           + ~SW'(re_s_low) + (~SW'(re_s_high) << 7)
+           + (SW'(8321) + SW'(129) * SW'(c_neg));
   end
 `else
   // CONSTANT PRODUCTS
@@ -184,7 +184,6 @@ module vdu_fft_twiddle16 (
     re_s  <= next_re_s;
     c_neg <= twiddle[2] & (twiddle[1:0] != 2'd0);
   end
-`endif
 
   // SIGNS AND ROUNDING
   // A negated term is added as its complement, and its +1 joins the rounding constant.
@@ -195,6 +194,7 @@ module vdu_fft_twiddle16 (
     sum_re = (re_c ^ {SW{c_neg}}) + im_s + (SW'(8192) + SW'(c_neg));
     sum_im = (im_c ^ {SW{c_neg}}) + ~re_s + (SW'(8193) + SW'(c_neg));
   end
+`endif
 
   assign out_re = 18'(sum_re >> 14);
   assign out_im = 18'(sum_im >> 14);

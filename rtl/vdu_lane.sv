@@ -19,35 +19,13 @@ module vdu_lane #(
 );
 
   // From the s_pos = 0 input to peak_valid
-`ifdef VDU_175
-  localparam int LATENCY = 63;
-`else
   localparam int LATENCY = 61;
-`endif
 
   // LANE CLOCK
   // The clock runs from a slot's first sample until its peak_valid pulse has ended.
   // Every valid tag is then 0, so the stopped pipeline holds no frame.
   localparam int DRAIN = LATENCY - 31;
 
-`ifdef VDU_175
-  // DRAIN is 32, which needs six bits.
-  logic [5:0] drain_count;
-  logic       lane_enable;
-  logic       lane_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_count <= 6'd0;
-    end else if (s_valid) begin
-      drain_count <= 6'(DRAIN);
-    end else if (drain_count != 6'd0) begin
-      drain_count <= drain_count - 6'd1;
-    end
-  end
-
-  assign lane_enable = s_valid | (drain_count != 6'd0);
-`else
   logic [4:0] drain_count;
   logic       lane_enable;
   logic       lane_clk;
@@ -63,7 +41,6 @@ module vdu_lane #(
   end
 
   assign lane_enable = s_valid | (drain_count != 5'd0);
-`endif
 
   vdu_clock_gate u_lane_gate (
     .clk     (clk),

@@ -123,32 +123,6 @@ module vdu_rotator #(
   logic       product_valid;
   logic [4:0] product_pos;
 
-`ifdef VDU_175
-  logic       partial_valid;
-  logic [4:0] partial_pos;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_valid      <= 1'b0;
-      op_pos        <= 5'd0;
-      partial_valid <= 1'b0;
-      partial_pos   <= 5'd0;
-      product_valid <= 1'b0;
-      product_pos   <= 5'd0;
-      out_valid     <= 1'b0;
-      out_pos       <= 5'd0;
-    end else begin
-      op_valid      <= s_valid;
-      op_pos        <= s_pos;
-      partial_valid <= op_valid;
-      partial_pos   <= op_pos;
-      product_valid <= partial_valid;
-      product_pos   <= partial_pos;
-      out_valid     <= product_valid;
-      out_pos       <= product_pos;
-    end
-  end
-`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid      <= 1'b0;
@@ -166,6 +140,5 @@ module vdu_rotator #(
       out_pos       <= product_pos;
     end
   end
-`endif
 
 endmodule

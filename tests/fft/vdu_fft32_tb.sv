@@ -3,11 +3,7 @@
 module vdu_fft32_tb;
 
   // vdu_fft32 latency, from the cycle with in_pos = 0 at the input to the cycle with out_pos = 0 at the output
-`ifdef VDU_175
-  parameter int LATENCY = 25;
-`else
   parameter int LATENCY = 24;
-`endif
   parameter int PASSES = 2;
   parameter int MAX_FRAMES = 512;
   parameter int REPORT_LIMIT = 20;
