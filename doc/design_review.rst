@@ -259,18 +259,26 @@ testbench, and runs/ holds the flow records.
        117 of 125 at two), not the 20 counted from a detection alone.
      - serious
      - The grade's latency table counts each added register against the
-       8 cycles; registers off the detection's path are used first.
-     - latency run of the locked testbench on the grade: 87 of 93 at four
-       lanes, 119 of 125 at two; the grade's latency table
+       8 cycles; registers off the detection's path are used first. In the
+       final structure the partial products take the product registers'
+       place, so no cycle is added and the 8 cycles stay free.
+     - latency run of the locked testbench on the grade: 85 of 93 at four
+       lanes, 117 of 125 at two (87 and 119 with the first structure); the
+       grade's latency table
    * - DR-12
      - The header queue already reads in two levels and the multipliers
        already register their products, so registers there would not touch
        the failing paths.
      - serious
      - The products themselves are split; the queue's select copies are
-       added only where the grade's trial calls for them.
-     - grade-trial-1 placed and routed by class (``runs/speed_grade.rst``):
-       the queue holds +0.652 ns, the lane products miss by 0.382 ns
+       added only where the grade's own runs call for them. The trial's
+       queue held +0.652 ns, but the grade's second placement missed there
+       by 0.327 ns, so each group got its own copy, which placement puts at
+       the centre of its loads.
+     - grade-trial-1 (queue +0.652 ns, lane products -0.382 ns),
+       grade-place-2 (queue -0.327 ns), grade-route-1 (a copy 1.1 mm from
+       its loads, -0.391 ns) and the grade's final route
+       (``runs/speed_grade.rst``)
    * - DR-13
      - A result register behind the egress FIFO holds a 261st result that
        the credit does not count, and loads on ``res_ready``.
@@ -283,18 +291,21 @@ testbench, and runs/ holds the flow records.
        instantiates the unit with default parameters.
      - serious
      - The grade is selected by a define (``VDU_175``) in its design
-       description and in synthesis.
+       description, in synthesis and in the equivalence reference.
      - the grade's function group (``vdu175-base``: bench, coverage,
-       mutants pass); equivalence (open)
+       mutants); the grade's synthesized and routed netlists proved equal
+       to the RTL with the define (``make equiv-routed GRADE=175``)
    * - G-1
      - Two added pipeline stages in the lane leave its clock gate's drain
        count short: with LATENCY 61 the last words stay frozen, and with 63
        the 5-bit ``drain_count`` wraps to 0, so a lone detection's result
        waits for the next slot and the latency run times out.
      - serious
-     - Under the define the lane's LATENCY becomes 63 with a 6-bit drain
-       count and the FFT's LATENCY 25, with their rows in the latency table.
-     - latency run on the grade (75 alone, 87 behind a slot)
+     - Under the define the lane's LATENCY became 63 with a 6-bit drain
+       count and the FFT's LATENCY 25. The final structure adds no stage, so
+       the lane keeps LATENCY 61 with its 5-bit count in both grades.
+     - latency run on the grade (75 and 87 with the first structure, 73 and
+       85 with the final one)
    * - G-2
      - Copies of the queue's full flags in the ingress need ``occupancy``
        and a new port through ``vdu.sv``, which shifts the blanking patch's
@@ -312,19 +323,19 @@ testbench, and runs/ holds the flow records.
      - The grade gets its own ECO description with the define and
        5.714 ns, a define in synthesis and in the reference, and build
        folders of its own.
-     - vdu175-eco function group, make equiv and eco-equiv on the grade
-       (open)
+     - ``signoff/vdu175-eco.toml`` with ``eco/design175.json``; make
+       equiv-routed and eco-equiv-routed with ``GRADE=175``
    * - G-4
      - The second pass at two lanes follows the first with no gap, so two
        added stages give 119 cycles, not 121.
      - minor
-     - The two-lane count is 117 + 2.
-     - latency run at two lanes on the grade (119)
+     - The two-lane count was 117 + 2; with the final structure it is 117.
+     - latency run at two lanes on the grade (119, then 117)
    * - G-5
      - The plan named stage 3's row (4+3) for the twiddle stage; stage 2
        is 8+3.
      - minor
-     - Stage 2's row becomes 8+4.
+     - Stage 2's row became 8+4; with the final structure it is 8+3 again.
      - the grade's latency table
    * - G-6
      - The plan had the macro lead shortened for hold at the macro inputs,
@@ -332,9 +343,11 @@ testbench, and runs/ holds the flow records.
      - minor
      - The read sets the least lead (0.52 ns at the trial); hold at the
        inputs is mended by a longer lead, up to 0.9 ns, or delay cells.
-     - clock check of the grade's routed base (open)
+     - clock check of the grade's routed base (lead 0.74 to 0.81 ns slow,
+       0.35 to 0.38 ns fast; ``runs/speed_grade.rst``)
    * - G-7
      - The FFT unit test fixes LATENCY 24 and builds without the define.
      - minor
-     - The unit test runs with the define and LATENCY 25 for the grade.
-     - tests/fft with the define (120 frames pass, latency 25)
+     - The unit test runs with the define; its LATENCY is 25 for the first
+       structure and 24, as at 150 MHz, for the final one.
+     - tests/fft with and without the define (120 frames pass, latency 24)
