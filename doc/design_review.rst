@@ -283,9 +283,13 @@ testbench, and runs/ holds the flow records.
      - A result register behind the egress FIFO holds a 261st result that
        the credit does not count, and loads on ``res_ready``.
      - serious
-     - A register at the pins is the FIFO's head, counted in its occupancy.
-       The trial leaves ``res_data`` at +0.133 ns, so it stays a candidate.
-     - backpressure and regs runs on the grade (open)
+     - A register at the pins would be the FIFO's head, counted in its
+       occupancy. The trial left ``res_data`` at +0.133 ns and the grade's
+       final route at +0.240 ns (``det_ready`` +0.442 ns), so no register
+       is added there and the result path keeps its timing.
+     - grade-trial-1 and grade-route-7 (result outputs by the sign-off's
+       timing); backpressure and regs runs of the locked testbench on the
+       grade pass
    * - DR-14
      - An RTL parameter would not reach the sign-off's testbench, which
        instantiates the unit with default parameters.

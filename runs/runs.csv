@@ -34,3 +34,14 @@ eco-2,recovery commit,GDS,,,,0,0,,"blanking ECO on route-3: 100 cells added, non
 release-1.1,b3dbaf6,GDS,+0.260,0.000,+0.057,0,0,2078274,"route-3 and eco-2 from a clean clone of the release commit: signoff --release PASS for vdu-base and vdu-eco; 151.97 and 151.99 mW; clock check skew 0.274 ns"
 release-1.2,ff934fa,GDS,+0.260,0.000,+0.057,0,0,2078274,"route-3 and eco-2 unchanged, from a clean clone: make signoff whole passes with all own checks and the views checks; signoff --release PASS for vdu-base and vdu-eco; flow routed timing equals the sign-off at every endpoint"
 grade-trial-1,release 1.2 flow with 5.714 ns constraints,detail route,-0.382,-8.737,+0.050,,0,,"release 1.1 RTL unchanged at 5.714 ns: 104,812 synthesized cells; 79 endpoints miss, the lane multiplier products (-0.382), det_valid into the ingress gate (-0.222) and det_ready (-0.186); header queue +0.652, fold selector +0.806"
+grade-place-1,0779491 and the grade's synthesis,placement,-1.089,-88.882,,,,,"106,863 synthesized cells; det_valid through the beat register's data enable to 67 flops in three ingress boxes; ideal clocks"
+grade-place-2,ca02ab9 without its commit register and select copies,placement,-0.327,-84.881,,,,,"107,421 cells; header queue group registers from select_1 over both strips; det_ready -0.244 through the commit's cone; ideal clocks"
+grade-place-3,ca02ab9 and 45ff403,placement,-0.214,-82.284,,,,,"108,879 cells; SRAM read without its lead (ideal clocks); lanes -0.101"
+grade-route-1,45ff403,detail route,-0.391,,+0.049,,0,,"a header queue group's select copy 1.1 mm from its loads; all other endpoints at least +0.065"
+grade-route-2,45ff403 and the select copies at their loads,detail route,-0.336,,,,0,,"scan_in[5] to chain 5's first flop 1.4 mm away behind a port buffer downsized to buf_1"
+grade-route-3,2781167 without the routed repair,detail route,-0.199,,,,0,,"scan_in[6] (port buffers resized at the tree), a stage-3 FFT operand -0.151, the commit register -0.032"
+grade-route-4,2781167 without the ECO room sizing,detail route,+0.052,,+0.072,,0,,"routed repair: -0.138 before, 3 cells sized; the clock check failed the ECO's room at rdata_hold (0.971 ns)"
+grade-route-5,2781167,GDS,+0.052,0.000,+0.072,,0,2223333,"ECO room 1.103 ns; skew 0.284 ns; the sign-off failed the frozen pins and pin order (222 pins)"
+grade-route-6,e18225b,GDS,+0.162,0.000,+0.069,,0,2237649,"pins of release 1.2; skew 0.241 ns; the sign-off's power read 198.15 mW (goal 186), cell area over its goal of 2,200,000"
+grade-route-7,c07d9ec,GDS,+0.050,0.000,+0.077,,0,2151984,"partial products into the rounding sum, 107,027 synthesized cells; routed repair sized 7 cells; ECO room 1.144 ns; skew 0.251 ns"
+grade-signoff-1,c07d9ec and dc5847f (grade-route-7),GDS,+0.050,0.000,+0.077,,0,2151984,"signoff vdu175-base: 30 checks pass (goals: 185.44 mW, 2,151,984 um2); rtl fails on 200 stage-2 next states from unreached states (netlist proved equal), record has no row yet; IR 0.19%, skew 0.239 ns"

@@ -14,14 +14,25 @@ revision (VERSION revision 0x01) is the design as frozen. The ECO revision
 of each marked virtual channel to zero at the merged read stream. Its RTL is a
 patch in `eco/`, and its layout is a scripted ECO stage on the routed base.
 
+A speed grade, VDU-175, runs the main clock at 175 MHz (5.714 ns) for a
+derivative SoC and takes the same slot: release 1.2's ports, pins, pin order
+and outline. It is built from the same RTL with the define `VDU_175`
+(`make ... GRADE=175`), in both revisions, `vdu175-base` and `vdu175-eco`.
+Its figures are in the section *Speed grade VDU-175* below; it is not yet a
+release.
+
 ![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
 
 ![Placed cells of the routed base coloured by unit, macros outlined, placement fences in grey](doc/vdu_units.png)
 
 ![Global-route congestion of the routed base: usage of each gcell on Metal2 to Metal5](doc/vdu_congestion.png)
 
-The pictures are the routed base of run route-3, the layout of release 1.1,
-drawn by `make picture`. The first shows the wires on Metal2 to
+![Routed base of the 175 MHz grade (grade-route-7): the same floorplan and pins as the 150 MHz base](doc/vdu175_routed.png)
+
+The first three pictures are the routed base of run route-3, the layout of
+release 1.1, drawn by `make picture`; the fourth is the 175 MHz grade's
+routed base of run grade-route-7 (commit c07d9ec), drawn by the same script
+(`make picture GRADE=175` draws all three of the grade). The first shows the wires on Metal2 to
 Metal4. The second colours each placed cell by its unit (a cell without a
 register name takes the unit of most of its neighbours) with the SRAMs
 outlined and the placement fences in grey. Cells fill the fences to these
@@ -149,40 +160,96 @@ Closed:
 
 Open:
 
-- The 175 MHz grade VDU-175 (5.714 ns, same slot) is in progress
-  (`runs/speed_grade.rst`): its constraints (`constraints/vdu175_*.sdc`,
-  `make place SDC_PREFIX=vdu175`), a trial of release 1.1's RTL at the new
-  clock, a register plan reviewed before any RTL change (review rows DR-11
-  to DR-14 and G-1 to G-7), and its RTL behind the define `VDU_175`, on which
-  the locked testbench passes at 5.714 ns (75 to 87 cycles at four lanes,
-  107 to 119 at two, 32 cycles a detection) and the sign-off's function
-  group of `vdu175-base` passes, with mutant survivors not yet killed. Its
-  synthesis and layout with that RTL, its ECO revision, equivalence,
-  sign-off and CI runs are not made yet.
+- Release 2.0 of the 175 MHz grade: both grades' four revisions from one
+  clean checkout with `make signoff` and the release bars of each are not
+  run yet (see the section *Speed grade VDU-175* for what is closed).
+- The grade's mutant survivor in the stage-2 twiddle table
+  (`vdu_fft_twiddle16.sv:81`) is shown to change no output by an exhaustive
+  sweep of the multiplier's inputs, but the equivalence checker gave no
+  answer on it (`runs/speed_grade.rst`).
 - Two mutants that reach no port and that the equivalence check neither proved
   nor refuted in 1,200 s (`runs/verification.rst`).
 - The blanking runs are not part of the sign-off's bench, whose build they
   would slow by about 45 minutes; the sign-off's coverage and mutants of the
   ECO revision rest on the base runs.
 
+## Speed grade VDU-175
+
+Everything of the specification holds at 175 MHz except the functional
+period of `clk`, 5.714 ns: the port budgets in nanoseconds, the register
+port and scan shift at 50 MHz, the cycle budgets, the clock plan's skew,
+IR drop, DRC and LVS. The grade's RTL differs from the 150 MHz one only
+inside the define's blocks (`runs/speed_grade.rst`, the specification's
+section *Latency of the 175 MHz grade*): the rotator's and stage-2 twiddle's
+multipliers register partial products in place of products, the ingress
+beat register loads every cycle and registers its commit, and each header
+queue group has its own select copy. No cycle is added. The layout takes
+release 1.2's pins (`flow/pins_release.tcl`, generated from its routed base)
+and ends the detailed route with a repair on the extracted routes. Without
+the define and `GRADE=175` everything builds release 1.2's netlist and
+layouts byte for byte.
+
+The figures below come from the grade's routed base grade-route-7
+(commit c07d9ec and the flow of dc5847f), judged by `signoff run
+signoff/vdu175.toml`, beside release 1.2 at 150 MHz.
+
+| target | 1.2 base at 150 MHz (route-3) | grade base at 175 MHz (grade-route-7) |
+|---|---|---|
+| main clock at the slow corner, 5% OCV, 0.2 ns uncertainty: setup | 6.666 ns, +0.260 ns | 5.714 ns, +0.050 ns |
+| hold at the fast corner | +0.057 ns | +0.077 ns |
+| shift mode at 50 MHz: setup / hold | +5.380 / +0.057 ns | +5.826 / +0.077 ns |
+| throughput at four lanes (bench) | 32.0 cycles a detection | 32.0 |
+| latency at four lanes, at most 93 | 73 alone, 85 behind a slot | 73, 85 |
+| two lanes: 64 cycles, latency at most 125 | 64.0, 117 | 64.0, 117 |
+| cells synthesized | 102,061 | 107,015 |
+| cell area (grade goal 2,200,000 um2) | 2,078,274 um2 | 2,151,984 um2 |
+| power on the workload (grade goal 186 mW) | 151.97 mW | 185.44 mW |
+| clock skew at the slow corner, plan 0.3 ns (clock check / sign-off) | 0.274 / 0.261 ns | 0.251 / 0.239 ns |
+| static IR drop, at most 3% | 0.15% | 0.19% (2.3 mV) |
+| DRC, LVS | 0 markers, clean | 0 markers, clean |
+| ports, pins, pin order, outline | release 1.1's | release 1.2's, checked by the sign-off's frozen check |
+| equivalence of the routed netlist with the RTL | proved | proved with the define |
+| coverage; mutants | 100% lines, 99.7% branches; 29 of 30, 19 of 20 control | 100%, 99.7%; 28 of 30, 19 of 20 control |
+| ECO: at most 250 cells added or moved | 100 added, 0 moved | 100 added, 0 moved (204 nets rerouted by the stage) |
+
+Its sign-off ran whole on this layout, and every check passed except two:
+the register check, which found 200 next states in FFT stage 2 that differ
+from random start states that the reset never reaches (the routed netlist is
+proved equal to the RTL from reset, and `signoff/vdu175.toml` now lists the
+stage under `[[retimed]]`), and the record check, which wants the grade's
+row in `runs/signoff.csv`. The ECO revision `vdu175-eco` was built and
+passes our own checks (clock leaves, router, scan shift, reset, equivalence
+with the patched RTL); its sign-off run is recorded in
+`runs/speed_grade.rst`.
+
+Deliverables of the grade come from `make views GRADE=175 VARIANT=base` and
+`VARIANT=eco`, in `build/vdu175/views/base/` and `build/vdu175/views/eco/`,
+with the same files as the 150 MHz grade's.
+
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off's function checks on the
+The test command is `make ci`. It runs two halves side by side, each on
+cores of its own. The 150 MHz half runs the sign-off's function checks on the
 RTL of both revisions, the model's self-test, the FFT unit test, the testbench
 at two lanes, the documents, the flow through placement with the placed-slack,
 floorplan, scan shift and reset checks, the early sign-off of the placed
 design, the flow on to the GDS with the router and routed-slack checks, the
 equivalence check of the routed netlist, and then the ECO revision's blanking
-runs, ECO stage, router check and equivalence check. `make signoff` rebuilds
-both revisions to GDS, runs the whole sign-off on each and then our own clock,
-routing, scan and reset checks, and builds and checks the views of both
-revisions.
+runs, ECO stage, router check and equivalence check. The 175 MHz half runs
+the sign-off's bench on the grade's RTL at 5.714 ns for both revisions, the
+FFT unit test and the testbench at two lanes with the define, the grade's
+flow through placement with the placed-slack and floorplan checks, its early
+sign-off, and the blanking runs on the grade. `make signoff` rebuilds both
+revisions of each grade to GDS, runs the whole sign-off on each and then our
+own clock, routing, scan and reset checks, and builds and checks the views of
+both revisions; `make signoff-grade GRADE=175` does the 175 MHz grade alone.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
 `make eco-checks`, `make views VARIANT=base|eco`, `make check-views`,
 `make picture`, `make early`, `make check-floorplan`, `make check-clock`,
-`make equiv`. Results go to `build/`.
+`make equiv`. Each takes `GRADE=175` for the 175 MHz grade. Results go to
+`build/`, and the grade's to `build/vdu175/`.
 
 The project needs these installed tools:
 
