@@ -30,3 +30,18 @@ vdu-eco,setup_slack_ns,0.259847
 vdu-eco,synth_cells,103250
 vdu-eco,timed_endpoints,69085
 vdu-eco,wire_length_um,7.65627e+06
+vdu175-base,bench_cycles_per_detection,32
+vdu175-base,bench_latency_cycles,73
+vdu175-base,cell_area_um2,2.15198e+06
+vdu175-base,core_area_um2,4.1147e+06
+vdu175-base,die_area_um2,4.20752e+06
+vdu175-base,excepted_endpoints,2300
+vdu175-base,exceptions,10
+vdu175-base,hold_slack_ns,0.077457
+vdu175-base,max_delays_ns,25.714
+vdu175-base,period_ns,5.714
+vdu175-base,power_mw,185.437
+vdu175-base,setup_slack_ns,0.050308
+vdu175-base,synth_cells,107015
+vdu175-base,timed_endpoints,71446
+vdu175-base,wire_length_um,7.47148e+06
