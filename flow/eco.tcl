@@ -323,12 +323,13 @@ for {set channel 0} {$channel < 12} {incr channel} {
 
 # SCAN
 # Each new flop goes into its clock's chain right after the nearest flop on its own leaf that
-# has a successor, which then takes its scan input from the new flop. Repair may have put
-# buffers, delay cells or inverter pairs between the two; the new flop then takes the flop's
-# output itself, and the successor the new flop's.
-proc scan_successor {flop} {
+# has a successor, which then takes its scan input from the new flop. Where no flop on the leaf
+# drives its successor directly, links through repair's buffers, delay cells and inverter
+# pairs count too; the new flop then takes the flop's output itself, and the successor the
+# new flop's.
+proc scan_successor {flop depth_limit} {
   set todo [list [list [pin_net $flop Q] 0]]
-  for {set depth 0} {$depth < 6 && [llength $todo]} {incr depth} {
+  for {set depth 0} {$depth < $depth_limit && [llength $todo]} {incr depth} {
     set next {}
     foreach entry $todo {
       lassign $entry net inverted
@@ -356,16 +357,21 @@ proc scan_successor {flop} {
 proc stitch {flop} {
   set place [location $flop]
   set best NULL
-  set best_distance 1e18
-  foreach sink [clock_sinks [pin_net $flop CLK]] {
-    set other [$sink getInst]
-    if {$other eq $flop || $other in $::added} {
-      continue
+  foreach depth_limit {1 6} {
+    set best_distance 1e18
+    foreach sink [clock_sinks [pin_net $flop CLK]] {
+      set other [$sink getInst]
+      if {$other eq $flop || $other in $::added} {
+        continue
+      }
+      set successor [scan_successor $other $depth_limit]
+      if {$successor ne "NULL" && [distance [location $other] $place] < $best_distance} {
+        set best_distance [distance [location $other] $place]
+        set best [list $other $successor]
+      }
     }
-    set successor [scan_successor $other]
-    if {$successor ne "NULL" && [distance [location $other] $place] < $best_distance} {
-      set best_distance [distance [location $other] $place]
-      set best [list $other $successor]
+    if {$best ne "NULL"} {
+      break
     }
   }
   if {$best eq "NULL"} {
