@@ -419,3 +419,60 @@ survivors:
 
 The lane's drain-count survivor of the first structure is gone with it.
 
+With the stage listed, the register check passes alone (``--only rtl``:
+7 of 7 items, 2,178 of 52,898 points resting on random cycles as at 150
+MHz), and ``signoff run signoff/vdu175.toml --record`` on the same layout
+gives::
+
+    SIGNOFF PASS vdu175-base: 31 passed; not applicable: levels, faults, record
+
+ECO of the grade
+----------------
+
+The blanking ECO is the same script (``flow/eco.tcl``) on the grade's routed
+base, with the patched RTL synthesized with the define. Two changes were
+needed, both in how a new flop joins its chain. On the grade's base the
+read-back registers drive their scan successors through inverter pairs that
+repair put in, so the stage first found no chain link on the blanking
+field's leaf. A link through buffers, delay cells or inverter pairs now
+counts, but only where no flop on the leaf drives its successor directly: a
+clean checkout's CI showed that the wider search alone moved the 150 MHz
+ECO off release 1.2's layout. With direct links first, the 150 MHz ECO is
+release 1.2's byte for byte (8d0767a2).
+
+The stage adds 100 cells, moves, resizes and removes none, and routes 189
+nets again (the sign-off counts 219), with 0 router markers. The ECO's own
+checks on it pass (``make eco-checks GRADE=175``): leaves of at most 8 sinks
+below the three reserved gates, clock skew 0.250 ns at the slow corner,
+macro lead 0.733 to 0.765 ns, sixteen chains shifting in order, no unknown
+control output after reset, and the routed netlist proved equal to the
+patched RTL with the define (EQUIVALENT, exit 0).
+``signoff run signoff/vdu175.toml -D variant=eco --record``::
+
+    PASS  frozen       7 of 7 items passed
+            note: clock_tree: frozen.except allows 34 changes
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS vdu175-eco: 31 passed; not applicable: levels, faults, record
+
+with setup +0.049 ns, hold +0.074 ns, 185.45 mW and 2,154,898 um2.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the two grades side by side, the 175 MHz half on cores 8 to
+14 with 6 layout threads: the sign-off's bench on both revisions of the
+grade at 5.714 ns, the FFT unit test and the two-lane bench with the define,
+the grade's flow through placement with the placed-slack and floorplan
+checks, its early sign-off and the blanking runs on it. A clean clone of
+0baf324 passed in 29 minutes 25 seconds, with a sign-off run of the grade
+beside it on the same machine. Its 150 MHz synthesis netlist and base DEF
+were release 1.2's byte for byte, and its ECO DEF was not, which led to the
+change above; the grade's placed check read -0.223 ns against -0.286 ns
+allowed.
+
+Not run yet
+-----------
+
+Release 2.0: ``make signoff`` whole from a clean checkout (both grades, four
+revisions, with views) and ``signoff run --release`` on each of the four.
+

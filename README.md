@@ -210,17 +210,23 @@ signoff/vdu175.toml`, beside release 1.2 at 150 MHz.
 | ports, pins, pin order, outline | release 1.1's | release 1.2's, checked by the sign-off's frozen check |
 | equivalence of the routed netlist with the RTL | proved | proved with the define |
 | coverage; mutants | 100% lines, 99.7% branches; 29 of 30, 19 of 20 control | 100%, 99.7%; 28 of 30, 19 of 20 control |
-| ECO: at most 250 cells added or moved | 100 added, 0 moved | 100 added, 0 moved (204 nets rerouted by the stage) |
+| ECO: at most 250 cells added or moved | 100 added, 0 moved | 100 added, 0 moved (219 nets rerouted by the sign-off's count, 189 by the stage's) |
+| ECO revision: setup / hold, power, cell area | +0.260 / +0.058 ns, 151.99 mW, 2,081,188 um2 | +0.049 / +0.074 ns, 185.45 mW, 2,154,898 um2 |
 
-Its sign-off ran whole on this layout, and every check passed except two:
-the register check, which found 200 next states in FFT stage 2 that differ
-from random start states that the reset never reaches (the routed netlist is
-proved equal to the RTL from reset, and `signoff/vdu175.toml` now lists the
-stage under `[[retimed]]`), and the record check, which wants the grade's
-row in `runs/signoff.csv`. The ECO revision `vdu175-eco` was built and
-passes our own checks (clock leaves, router, scan shift, reset, equivalence
-with the patched RTL); its sign-off run is recorded in
-`runs/speed_grade.rst`.
+`signoff run signoff/vdu175.toml --record` on this layout gives SIGNOFF
+PASS for `vdu175-base` (31 checks; its figures are in `runs/signoff.csv`).
+Its first run failed the register check on 200 next states in FFT stage 2,
+reached only from states that the reset never reaches; the routed netlist is
+proved equal to the RTL from reset, and `signoff/vdu175.toml` lists the
+stage under `[[retimed]]` (`runs/speed_grade.rst`). The base's views pass
+`make check-views GRADE=175 VARIANT=base` (every port group within 0.000 ns
+flat and 0.005 ns as a model of the sign-off's figures), and the failing
+copies of `check-views-fails` and `check-views-timing-fails` fail as they
+must. The ECO revision gives SIGNOFF PASS for `vdu175-eco` as well (31
+checks, setup +0.049 ns, hold +0.074 ns, 185.45 mW, 2,154,898 um2, 100
+cells added and none moved by the sign-off's count, 219 nets rerouted), and
+passes our own checks (clock leaves, router, scan shift through all sixteen
+chains, reset, equivalence with the patched RTL).
 
 Deliverables of the grade come from `make views GRADE=175 VARIANT=base` and
 `VARIANT=eco`, in `build/vdu175/views/base/` and `build/vdu175/views/eco/`,
