@@ -325,8 +325,8 @@ for {set channel 0} {$channel < 12} {incr channel} {
 # Each new flop goes into its clock's chain right after the nearest flop on its own leaf that
 # has a successor, which then takes its scan input from the new flop. Where no flop on the leaf
 # drives its successor directly, links through repair's buffers, delay cells and inverter
-# pairs count too; the new flop then takes the flop's output itself, and the successor the
-# new flop's.
+# pairs count too; the new flop then goes in after them, so that no repeater is left without
+# a load.
 proc scan_successor {flop depth_limit} {
   set todo [list [list [pin_net $flop Q] 0]]
   for {set depth 0} {$depth < $depth_limit && [llength $todo]} {incr depth} {
@@ -378,7 +378,7 @@ proc stitch {flop} {
     error "no chain flop on the leaf of [plain_name $flop]"
   }
   lassign $best previous successor
-  attach $flop $::scan_data_pin [pin_net $previous Q]
+  attach $flop $::scan_data_pin [$successor getNet]
   attach [$successor getInst] $::scan_data_pin [pin_net $flop Q]
 }
 
