@@ -46,5 +46,6 @@ grade-route-6,e18225b,GDS,+0.162,0.000,+0.069,,0,2237649,"pins of release 1.2; s
 grade-route-7,c07d9ec,GDS,+0.050,0.000,+0.077,,0,2151984,"partial products into the rounding sum, 107,027 synthesized cells; routed repair sized 7 cells; ECO room 1.144 ns; skew 0.251 ns"
 grade-signoff-1,c07d9ec and dc5847f (grade-route-7),GDS,+0.050,0.000,+0.077,,0,2151984,"signoff vdu175-base: 30 checks pass (goals: 185.44 mW, 2,151,984 um2); rtl fails on 200 stage-2 next states from unreached states (netlist proved equal), record has no row yet; IR 0.19%, skew 0.239 ns"
 grade-signoff-2,336ab5f (layout of grade-route-7),GDS,+0.050,0.000,+0.077,,0,2151984,"signoff vdu175-base --record: SIGNOFF PASS, 31 checks; 185.44 mW; register check passes with FFT stage 2 under [[retimed]]"
-grade-eco-1,18a310c on grade-route-7,GDS,+0.049,0.000,+0.074,,0,2154898,"signoff vdu175-eco --record: SIGNOFF PASS, 31 checks; 100 cells added, 0 moved, 219 nets rerouted (189 by the stage); 185.45 mW"
+grade-eco-1,488620e on grade-route-7,GDS,+0.049,0.000,+0.074,,0,2154898,"signoff vdu175-eco --record: SIGNOFF PASS, 31 checks; 100 cells added, 0 moved, 220 nets rerouted (191 by the stage); 185.45 mW"
 grade-ci-1,0baf324,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 29 min 25 s with a sign-off run beside it; 150 MHz netlist and base DEF equal release 1.2's, ECO DEF not (fixed after)"
+grade-ci-2,488620e,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 26 min 25 s with a sign-off run beside it; 150 MHz netlist, base DEF and ECO DEF equal release 1.2's byte for byte"

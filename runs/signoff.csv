@@ -53,11 +53,11 @@ vdu175-eco,die_area_um2,4.20752e+06
 vdu175-eco,eco_cells,100
 vdu175-eco,excepted_endpoints,2372
 vdu175-eco,exceptions,10
-vdu175-eco,hold_slack_ns,0.073567
+vdu175-eco,hold_slack_ns,0.074171
 vdu175-eco,max_delays_ns,25.714
 vdu175-eco,period_ns,5.714
-vdu175-eco,power_mw,185.453
+vdu175-eco,power_mw,185.454
 vdu175-eco,setup_slack_ns,0.048804
 vdu175-eco,synth_cells,107186
 vdu175-eco,timed_endpoints,71606
-vdu175-eco,wire_length_um,7.51569e+06
+vdu175-eco,wire_length_um,7.51557e+06

@@ -437,16 +437,21 @@ repair put in, so the stage first found no chain link on the blanking
 field's leaf. A link through buffers, delay cells or inverter pairs now
 counts, but only where no flop on the leaf drives its successor directly: a
 clean checkout's CI showed that the wider search alone moved the 150 MHz
-ECO off release 1.2's layout. With direct links first, the 150 MHz ECO is
-release 1.2's byte for byte (8d0767a2).
+ECO off release 1.2's layout. The new flop goes in at the end of such a
+link, where the successor took its scan input: taking the first flop's own
+output instead left three inverters without a load, whose nets the ECO's
+views then lacked in their SPEF (``make check-views GRADE=175
+VARIANT=eco``: ``FAIL spef slow: ... missing net45279, net45295,
+net45333``). With direct links first, the 150 MHz ECO is release 1.2's byte
+for byte (8d0767a2).
 
-The stage adds 100 cells, moves, resizes and removes none, and routes 189
-nets again (the sign-off counts 219), with 0 router markers. The ECO's own
-checks on it pass (``make eco-checks GRADE=175``): leaves of at most 8 sinks
-below the three reserved gates, clock skew 0.250 ns at the slow corner,
-macro lead 0.733 to 0.765 ns, sixteen chains shifting in order, no unknown
-control output after reset, and the routed netlist proved equal to the
-patched RTL with the define (EQUIVALENT, exit 0).
+The stage adds 100 cells, moves, resizes and removes none, and routes 191
+nets again, with 0 router markers. The ECO's own checks on it pass (``make
+eco-checks GRADE=175``): leaves of at most 8 sinks below the three reserved
+gates, clock skew 0.250 ns at the slow corner, macro lead 0.733 to
+0.765 ns, sixteen chains shifting in order, no unknown control output after
+reset, and the routed netlist proved equal to the patched RTL with the
+define (EQUIVALENT, exit 0).
 ``signoff run signoff/vdu175.toml -D variant=eco --record``::
 
     PASS  frozen       7 of 7 items passed
@@ -454,7 +459,11 @@ patched RTL with the define (EQUIVALENT, exit 0).
     PASS  goals        6 of 6 items passed
     SIGNOFF PASS vdu175-eco: 31 passed; not applicable: levels, faults, record
 
-with setup +0.049 ns, hold +0.074 ns, 185.45 mW and 2,154,898 um2.
+with setup +0.049 ns, hold +0.074 ns, 185.45 mW and 2,154,898 um2; the
+sign-off counts 220 nets rerouted (ECO stage of 488620e).
+
+The ECO revision's views pass ``make check-views GRADE=175 VARIANT=eco``
+(174 checks, 0 failures), as the base's pass with ``VARIANT=base``.
 
 Continuous integration
 ----------------------
@@ -465,7 +474,9 @@ grade at 5.714 ns, the FFT unit test and the two-lane bench with the define,
 the grade's flow through placement with the placed-slack and floorplan
 checks, its early sign-off and the blanking runs on it. A clean clone of
 0baf324 passed in 29 minutes 25 seconds, with a sign-off run of the grade
-beside it on the same machine. Its 150 MHz synthesis netlist and base DEF
+beside it on the same machine, and one of 488620e in 26 minutes 25 seconds,
+also beside a sign-off run; the latter's 150 MHz netlist, base DEF and ECO
+DEF are release 1.2's byte for byte. Its 150 MHz synthesis netlist and base DEF
 were release 1.2's byte for byte, and its ECO DEF was not, which led to the
 change above; the grade's placed check read -0.223 ns against -0.286 ns
 allowed.

@@ -190,7 +190,8 @@ the define and `GRADE=175` everything builds release 1.2's netlist and
 layouts byte for byte.
 
 The figures below come from the grade's routed base grade-route-7
-(commit c07d9ec and the flow of dc5847f), judged by `signoff run
+(commit c07d9ec and the flow of dc5847f; the ECO revision from the ECO stage
+of 488620e), judged by `signoff run
 signoff/vdu175.toml`, beside release 1.2 at 150 MHz.
 
 | target | 1.2 base at 150 MHz (route-3) | grade base at 175 MHz (grade-route-7) |
@@ -210,7 +211,7 @@ signoff/vdu175.toml`, beside release 1.2 at 150 MHz.
 | ports, pins, pin order, outline | release 1.1's | release 1.2's, checked by the sign-off's frozen check |
 | equivalence of the routed netlist with the RTL | proved | proved with the define |
 | coverage; mutants | 100% lines, 99.7% branches; 29 of 30, 19 of 20 control | 100%, 99.7%; 28 of 30, 19 of 20 control |
-| ECO: at most 250 cells added or moved | 100 added, 0 moved | 100 added, 0 moved (219 nets rerouted by the sign-off's count, 189 by the stage's) |
+| ECO: at most 250 cells added or moved | 100 added, 0 moved | 100 added, 0 moved (220 nets rerouted by the sign-off's count, 191 by the stage's) |
 | ECO revision: setup / hold, power, cell area | +0.260 / +0.058 ns, 151.99 mW, 2,081,188 um2 | +0.049 / +0.074 ns, 185.45 mW, 2,154,898 um2 |
 
 `signoff run signoff/vdu175.toml --record` on this layout gives SIGNOFF
@@ -224,9 +225,10 @@ flat and 0.005 ns as a model of the sign-off's figures), and the failing
 copies of `check-views-fails` and `check-views-timing-fails` fail as they
 must. The ECO revision gives SIGNOFF PASS for `vdu175-eco` as well (31
 checks, setup +0.049 ns, hold +0.074 ns, 185.45 mW, 2,154,898 um2, 100
-cells added and none moved by the sign-off's count, 219 nets rerouted), and
+cells added and none moved by the sign-off's count, 220 nets rerouted), and
 passes our own checks (clock leaves, router, scan shift through all sixteen
-chains, reset, equivalence with the patched RTL).
+chains, reset, equivalence with the patched RTL) and `make check-views
+GRADE=175 VARIANT=eco` (174 checks, 0 failures).
 
 Deliverables of the grade come from `make views GRADE=175 VARIANT=base` and
 `VARIANT=eco`, in `build/vdu175/views/base/` and `build/vdu175/views/eco/`,
