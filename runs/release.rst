@@ -2,6 +2,90 @@
 Releases
 ========
 
+Release 2.0
+===========
+
+Release 2.0 is commit 3bde5c2. It adds the 175 MHz speed grade VDU-175 in
+both revisions, ``vdu175-base`` and ``vdu175-eco`` (record *Speed grade
+VDU-175 at 5.714 ns*), beside release 1.2's ``vdu-base`` and ``vdu-eco`` at
+150 MHz, which the same commit builds byte for byte: the 150 MHz synthesis
+netlist, base DEF and ECO DEF equal release 1.2's (sha256 4c87a4a2...,
+66e6a78b... and 8d0767a2...). The grade's synthesis netlist, base DEF and
+ECO DEF (sha256 58d26b59..., fd562b08... and 9b0afa49...) equal those of
+the development build that was recorded as grade-route-7 and grade-eco-1,
+and the sign-off's record check passed on all four revisions, so the
+figures in ``runs/signoff.csv`` stand. ``signoff/pending`` is empty.
+
+A fresh clone of the commit beside the locked limits, with an empty build
+folder, ran ``make signoff`` whole: for each grade, synthesis of both
+revisions, both layouts to GDS, the whole sign-off of each revision followed
+by all our own checks, and each revision's views with their checks. It took
+2 hours 14 minutes (twelve sign-off jobs, the layout on eight cores) and ended with
+status 0. Then ``signoff run --release`` ran on each of the four revisions
+(``signoff/vdu.toml`` and ``signoff/vdu175.toml``, each also with ``-D
+variant=eco``), one at a time and each with its own ``--out``, and each ended with status 0: ``vdu-base``
+in 19 minutes, ``vdu-eco`` in 19, ``vdu175-base`` in 20 and ``vdu175-eco``
+in 17, with twelve jobs.
+
+Sign-off verdicts of ``make signoff``::
+
+    SIGNOFF PASS vdu-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS vdu-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-eco: 32 passed; not applicable: levels, faults
+
+Release verdicts::
+
+    SIGNOFF PASS vdu-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS vdu-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-eco: 32 passed; not applicable: levels, faults
+
+Figures of the sign-off (``figures:`` lines of ``make signoff``, rounded)::
+
+    vdu-base     period 6.666 ns, setup +0.260 ns, hold +0.057 ns, 151.97 mW, 2.0783e+06 um2
+    vdu-eco      period 6.666 ns, setup +0.260 ns, hold +0.058 ns, 151.99 mW, 2.0812e+06 um2, 100 ECO cells
+    vdu175-base  period 5.714 ns, setup +0.050 ns, hold +0.077 ns, 185.44 mW, 2.152e+06 um2
+    vdu175-eco   period 5.714 ns, setup +0.049 ns, hold +0.074 ns, 185.45 mW, 2.1549e+06 um2, 100 ECO cells
+
+All four revisions give 32 cycles a detection and 73 cycles of latency on
+the sign-off's bench.
+
+The goal checks (power and cell area among them) and the record check passed in
+every release run; the kit's extra DRC rules were not run, as the sign-off
+leaves them out of a release of over 10,000 cells (its note).
+
+Our own checks on the grade's base::
+
+    PASS placed_setup: Functional mode, slow corner, placed: worst slack -0.223 ns, allowed -0.286 ns
+    PASS placed_setup: Shift mode with scan_en free, slow corner, placed: worst slack 6.421 ns, allowed -1.000 ns
+    PASS setup slack at u_regs.rdata_hold*/D: 1.144 ns over 24 pins (at least 1.00)
+    PASS clk skew at slow 0.251 ns (insertion 2.333 to 2.584 ns)
+    PASS clk skew at fast 0.124 ns (insertion 1.026 to 1.150 ns)
+    PASS macro lead at slow 0.733 to 0.765 ns (at least 0.69)
+    PASS macro lead at slow at most 0.90 ns
+    PASS macro lead at fast 0.303 to 0.334 ns (at least 0.29)
+    All clock checks passed
+    the clock check failed on the placed layout, as it must
+    PASS router_drc: no marker
+    PASS routed_slack: Functional mode, routed, setup at the slow corner: worst slack 0.050 ns, allowed 0.000 ns
+    PASS routed_slack: Functional mode, routed, hold at the fast corner: worst slack 0.077 ns, allowed 0.000 ns
+    XCHECK PASS: 57 signals known in 210 clk cycles from reset, 200 after both, 12 memory probes
+    PASS the sign-off in build/signoff/vdu175-base timed this layout's build/vdu175/layout/final.def
+    0 failures
+    the views check failed on the missing pin and arc and on the unknown port, as it must
+    the views' timing check failed on the old extraction, as it must
+
+The same checks passed on the 150 MHz base with release 1.2's figures
+(placed -0.100 ns against -0.333 ns allowed, skew 0.274 ns at slow, macro
+lead 0.737 to 0.798 ns, ECO room 2.224 ns, routed setup +0.260 ns and hold
++0.057 ns). Scan shift passed through all sixteen chains on each layout
+(16,327 flops at 150 MHz and 16,965 in the grade's base; every chain's bits
+shifted out in order). On each
+ECO revision the clock check, router check, scan shift, four-state check,
+equivalence of the routed netlist with the patched RTL (EQUIVALENT, exit 0)
+and the views' checks passed as well.
+
 Release 1.2
 ===========
 

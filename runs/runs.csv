@@ -49,3 +49,4 @@ grade-signoff-2,336ab5f (layout of grade-route-7),GDS,+0.050,0.000,+0.077,,0,215
 grade-eco-1,488620e on grade-route-7,GDS,+0.049,0.000,+0.074,,0,2154898,"signoff vdu175-eco --record: SIGNOFF PASS, 31 checks; 100 cells added, 0 moved, 220 nets rerouted (191 by the stage); 185.45 mW"
 grade-ci-1,0baf324,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 29 min 25 s with a sign-off run beside it; 150 MHz netlist and base DEF equal release 1.2's, ECO DEF not (fixed after)"
 grade-ci-2,488620e,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 26 min 25 s with a sign-off run beside it; 150 MHz netlist, base DEF and ECO DEF equal release 1.2's byte for byte"
+release-2.0,3bde5c2,GDS,+0.050,0.000,+0.077,0,0,2151984,"grade-route-7 and the grade's ECO rebuilt byte for byte from a clean clone, beside release 1.2's 150 MHz layouts (also byte for byte): make signoff whole passes for vdu-base, vdu-eco, vdu175-base and vdu175-eco with all own checks and the views checks (2 h 14 min); signoff --release PASS for all four"

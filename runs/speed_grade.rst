@@ -137,27 +137,33 @@ synthesis netlist and final DEF of release 1.2 byte for byte). The grade's desig
 ``vdu175-base.toml`` configures the grade's base for the sign-off.
 
 The locked testbench, unchanged, at 5.714 ns in the simulator
-(``DEFINES=VDU_175 PERIOD_NS=5.714 tools/sim_bench.sh``), all eleven runs
-passing:
+(``DEFINES=VDU_175 PERIOD_NS=5.714 tools/sim_bench.sh``, with ``LANES=2``
+for two lanes), all eleven runs passing. The first structure is the plan's
+above, with product registers; the final one (commit c07d9ec, release 2.0)
+registers the partial products in their place and adds no cycle, and its
+rows were run again on release 2.0's commit 3bde5c2:
 
-=============  ======  ============  ======================  ===================
-build          lanes   alone         behind a running slot   cycles a detection
-=============  ======  ============  ======================  ===================
-175 MHz grade  4       75            87 (limit 93)           32.0
-175 MHz grade  2       107           119 (limit 125)         64.0
-150 MHz        4       73            85                      32.0
-150 MHz        2       105           117                     64.0
-=============  ======  ============  ======================  ===================
+=========================  ======  ============  ======================  ===================
+build                      lanes   alone         behind a running slot   cycles a detection
+=========================  ======  ============  ======================  ===================
+175 MHz, first structure   4       75            87 (limit 93)           32.0
+175 MHz, first structure   2       107           119 (limit 125)         64.0
+175 MHz, final (c07d9ec)   4       73            85 (limit 93)           32.0
+175 MHz, final (c07d9ec)   2       105           117 (limit 125)         64.0
+150 MHz                    4       73            85                      32.0
+150 MHz                    2       105           117                     64.0
+=========================  ======  ============  ======================  ===================
 
-The FFT unit test passes with the define (latency 25) and without it (24),
-in both simulators, and the blanking patch still applies with no offset
+The FFT unit test passes with the define (latency 25 in the first structure,
+24 in the final one) and without it (24), in both simulators, and the blanking patch still applies with no offset
 (``make eco-rtl``); the patched RTL's six blanking runs also pass on the
 grade at four and two lanes.
 
-The sign-off's function group on the grade (``signoff run
+The sign-off's function group on the first structure (``signoff run
 signoff/vdu175.toml --only lock,design,bench,coverage,mutants``) passes: the
 bench in its own simulator gives 32.0 cycles a detection and 75 to 87
-cycles of latency, coverage 100% of lines and 99.7% of branches, mutants 27
+cycles of latency (73 on the final structure, section *Sign-off of the
+grade's base*), coverage 100% of lines and 99.7% of branches, mutants 27
 of 30 and 19 of 20 control. The survivors are open:
 
 - ``vdu_lane.sv:49``, ``drain_count[0]`` stuck at 1 in the lane clock's
@@ -481,9 +487,12 @@ were release 1.2's byte for byte, and its ECO DEF was not, which led to the
 change above; the grade's placed check read -0.223 ns against -0.286 ns
 allowed.
 
-Not run yet
+Release 2.0
 -----------
 
-Release 2.0: ``make signoff`` whole from a clean checkout (both grades, four
-revisions, with views) and ``signoff run --release`` on each of the four.
-
+Release 2.0 is commit 3bde5c2. From a clean clone of it with an empty build
+folder, ``make signoff`` ran whole (both grades, four revisions, views and
+all our own checks) with status 0, and ``signoff run --release`` passed on
+each of the four revisions (record *Releases*, section Release 2.0). The
+clone's grade base and ECO DEFs equal those of grade-route-7 and grade-eco-1
+byte for byte, so every figure of this record stands for the release.

@@ -18,8 +18,8 @@ A speed grade, VDU-175, runs the main clock at 175 MHz (5.714 ns) for a
 derivative SoC and takes the same slot: release 1.2's ports, pins, pin order
 and outline. It is built from the same RTL with the define `VDU_175`
 (`make ... GRADE=175`), in both revisions, `vdu175-base` and `vdu175-eco`.
-Its figures are in the section *Speed grade VDU-175* below; it is not yet a
-release.
+Its figures are in the section *Speed grade VDU-175* below; it is released
+as release 2.0.
 
 ![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
 
@@ -47,21 +47,30 @@ show as closed gcells.
 
 ## Releases
 
-| release | commit | base verdict (`--release`) | ECO verdict (`--release`) | what changed |
-|---|---|---|---|---|
-| 1.0 | d5c3a2f | SIGNOFF PASS | SIGNOFF PASS | first release; clock skew 0.417 ns open |
-| 1.1 | b3dbaf6 | SIGNOFF PASS | SIGNOFF PASS | power and area recovery in the flow; RTL, ports, pins and outline as 1.0 |
-| 1.2 | ff934fa | SIGNOFF PASS | SIGNOFF PASS | the layouts of 1.1 unchanged; the flow's routed timing and the views' SPEF extracted and timed as the sign-off does, views checked against the sign-off, placed check by mode, pictures by unit and of congestion |
+| release | commit | grade | base verdict (`--release`) | ECO verdict (`--release`) | what changed |
+|---|---|---|---|---|---|
+| 1.0 | d5c3a2f | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | first release; clock skew 0.417 ns open |
+| 1.1 | b3dbaf6 | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | power and area recovery in the flow; RTL, ports, pins and outline as 1.0 |
+| 1.2 | ff934fa | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | the layouts of 1.1 unchanged; the flow's routed timing and the views' SPEF extracted and timed as the sign-off does, views checked against the sign-off, placed check by mode, pictures by unit and of congestion |
+| 2.0 | 3bde5c2 | 175 MHz (VDU-175) | SIGNOFF PASS (`vdu175-base`) | SIGNOFF PASS (`vdu175-eco`) | the speed grade, behind the define `VDU_175`, with release 1.2's ports, pins, pin order and outline; the same commit builds and passes release 1.2's `vdu-base` and `vdu-eco` (SIGNOFF PASS each), their layouts byte for byte |
 
 Each release was judged from a clean checkout of its commit (verdict lines
-in `runs/release.rst`, figures in `runs/signoff.csv`). Release 1.2 ran `make
-signoff` whole from such a checkout and then the release bars on both
-revisions, and everything passed, our own checks included; `signoff/pending`
-is empty. Release 1.2 ships the layouts of release 1.1 byte for byte, so the
-1.1 columns below are also its figures. The RTL is frozen at commit 0c18741
-(base) plus the patch in `eco/` (ECO), in every release. The 175 MHz grade's
-blocks, added later behind the define `VDU_175`, are not read by the 150 MHz
-build.
+in `runs/release.rst`, figures in `runs/signoff.csv`). Releases 1.2 and 2.0
+ran `make signoff` whole from such a checkout and then the release bars on
+each revision, and everything passed, our own checks included;
+`signoff/pending` is empty. Release 1.2 ships the layouts of release 1.1 byte
+for byte, so the 1.1 columns below are also its figures, and release 2.0's
+commit builds those same 150 MHz layouts byte for byte beside the grade's.
+The RTL is frozen at commit 0c18741 (base) plus the patch in `eco/` (ECO), in
+every release. The 175 MHz grade's blocks, added for release 2.0 behind the
+define `VDU_175`, are not read by the 150 MHz build.
+
+Release 2.0 adds the speed grade VDU-175 (section *Speed grade VDU-175*
+below and `runs/speed_grade.rst`): the same RTL with the define, which
+registers partial products in the lane multipliers, loads the ingress beat
+register every cycle and gives each header queue group its own select copy,
+without an added cycle; the same outline and pins; the flow ends its
+detailed route with a repair on the extracted routes.
 
 Release 1.2 changes how the layout is timed and handed off
 (`runs/recovery.rst`, section Correction for release 1.2, and
@@ -81,20 +90,21 @@ output that no register uses. The ECO was rerun on the new base.
 
 To rebuild a release, check out its commit into an empty folder, install the
 tools listed below, and run `make signoff`. From release 1.2 on it also
-builds and checks the views; for 1.0 and 1.1 run `make views VARIANT=base`
-and `make views VARIANT=eco` after it.
+builds and checks the views (from release 2.0 on, of both grades); for 1.0
+and 1.1 run `make views VARIANT=base` and `make views VARIANT=eco` after it.
 
-| deliverable | base | ECO | built by |
-|---|---|---|---|
-| GDS | `build/views/base/vdu.gds` | `build/views/eco/vdu.gds` | `make views` |
-| LEF abstract | `vdu.lef` | `vdu.lef` | `make views` |
-| netlist (routed) | `vdu.v` | `vdu.v` | `make views` |
-| timing models, slow, typ, fast | `vdu_CORNER.lib` | `vdu_CORNER.lib` | `make views` |
-| parasitics, slow, typ, fast (sign-off's extraction from 1.2) | `vdu_CORNER.spef` | `vdu_CORNER.spef` | `make views` |
-| constraints by mode | `vdu_func.sdc`, `vdu_shift.sdc` | same | `make views` |
-| sign-off results | `build/signoff/vdu-base/report.json` | `build/signoff/vdu-eco/report.json` | `make signoff` |
-| bench throughput, latency | 32.0 cycles a detection, 73 to 85 cycles | same | `make signoff` |
-| ECO cells | | 100 added, 0 moved | `make signoff` |
+| deliverable | 150 MHz base | 150 MHz ECO | 175 MHz base | 175 MHz ECO | built by |
+|---|---|---|---|---|---|
+| GDS | `build/views/base/vdu.gds` | `build/views/eco/vdu.gds` | `build/vdu175/views/base/vdu.gds` | `build/vdu175/views/eco/vdu.gds` | `make views` (`GRADE=175` for the grade) |
+| LEF abstract | `vdu.lef` | `vdu.lef` | `vdu.lef` | `vdu.lef` | `make views` |
+| netlist (routed) | `vdu.v` | `vdu.v` | `vdu.v` | `vdu.v` | `make views` |
+| timing models, slow, typ, fast | `vdu_CORNER.lib` | `vdu_CORNER.lib` | `vdu_CORNER.lib` | `vdu_CORNER.lib` | `make views` |
+| parasitics, slow, typ, fast (sign-off's extraction from 1.2) | `vdu_CORNER.spef` | `vdu_CORNER.spef` | `vdu_CORNER.spef` | `vdu_CORNER.spef` | `make views` |
+| constraints by mode | `vdu_func.sdc`, `vdu_shift.sdc` | same | same, at 5.714 ns | same, at 5.714 ns | `make views` |
+| sign-off results | `build/signoff/vdu-base/report.json` | `build/signoff/vdu-eco/report.json` | `build/signoff/vdu175-base/report.json` | `build/signoff/vdu175-eco/report.json` | `make signoff` |
+| bench throughput, latency (four lanes) | 32.0 cycles a detection, 73 to 85 cycles | same | 32.0 cycles a detection, 73 to 85 cycles | same | `make signoff` |
+| bench at two lanes | 64.0 cycles a detection, 105 to 117 cycles | same | 64.0, 105 to 117 | same | `make ci` |
+| ECO cells | | 100 added, 0 moved | | 100 added, 0 moved | `make signoff` |
 
 ## Targets and results
 
@@ -157,12 +167,12 @@ Closed:
   endpoint's slack as the sign-off does; the placed design is judged in each
   sign-off mode with ideal clocks against 5% of the period. `signoff/pending`
   is empty.
+- Release 2.0 (commit 3bde5c2): the 175 MHz grade VDU-175 in both revisions
+  beside release 1.2's two, all four signed off from one clean checkout
+  (`make signoff` whole and the release bar of each).
 
 Open:
 
-- Release 2.0 of the 175 MHz grade: both grades' four revisions from one
-  clean checkout with `make signoff` and the release bars of each are not
-  run yet (see the section *Speed grade VDU-175* for what is closed).
 - The grade's mutant survivor in the stage-2 twiddle table
   (`vdu_fft_twiddle16.sv:81`) is shown to change no output by an exhaustive
   sweep of the multiplier's inputs, but the equivalence checker gave no
@@ -192,9 +202,12 @@ layouts byte for byte.
 The figures below come from the grade's routed base grade-route-7
 (commit c07d9ec and the flow of dc5847f; the ECO revision from the ECO stage
 of 488620e), judged by `signoff run
-signoff/vdu175.toml`, beside release 1.2 at 150 MHz.
+signoff/vdu175.toml`, beside release 1.2 at 150 MHz. Release 2.0's clean
+checkout of commit 3bde5c2 rebuilt the grade's base layout byte for byte
+(the same final DEF) and its sign-off gave the same figures
+(`runs/release.rst`).
 
-| target | 1.2 base at 150 MHz (route-3) | grade base at 175 MHz (grade-route-7) |
+| target | release 1.2 (ff934fa), base at 150 MHz (route-3) | release 2.0 (3bde5c2), grade base at 175 MHz (grade-route-7) |
 |---|---|---|
 | main clock at the slow corner, 5% OCV, 0.2 ns uncertainty: setup | 6.666 ns, +0.260 ns | 5.714 ns, +0.050 ns |
 | hold at the fast corner | +0.057 ns | +0.077 ns |
