@@ -68,7 +68,8 @@ $(eval $(call layout_stage,pins,macros,flow/pins_release.tcl,pins.odb))
 $(eval $(call layout_stage,scan_swap,pins,,scan_swap.odb))
 $(eval $(call layout_stage,grid,scan_swap,,grid.odb))
 $(eval $(call layout_stage,global_place,grid,$(SDC_FILES),global_place.odb))
-$(eval $(call layout_stage,scan_stitch,global_place,$(SDC_FILES),scan_stitch.odb))
+$(eval $(call layout_stage,spares,global_place,,spares.odb))
+$(eval $(call layout_stage,scan_stitch,spares,$(SDC_FILES),scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,scan_stitch,$(SDC_FILES),detail_place.odb))
 $(eval $(call layout_stage,report_timing,detail_place,$(SDC_FILES),detail_place_timing.rpt))
 $(eval $(call layout_stage,report_shift,detail_place,$(SDC_FILES),detail_place_shift.rpt))
@@ -104,20 +105,21 @@ check-floorplan-fails: $(LAYOUT_DIR)/detail_place.odb
 	@echo "the floorplan check failed on the pin moved south, as it must"
 
 # PICTURE
-# The routed layout, the cells by unit with the fences' utilization, and the congestion of a
-# fresh global route on the placed layout. Each step fails on its own log, and a picture left
-# from an earlier run is removed first.
+# The routed layout, the cells by unit with the fences' utilization, and the gcell usage of the
+# flow's own global route, which the layout tool reads from global_route.odb. Each step fails
+# on its own log, and a picture left from an earlier run is removed first.
 PICTURE_CPUS ?= 12-14
 PICTURE_THREADS ?= 3
 PICTURES := vdu_routed vdu_units vdu_congestion
 run_picture = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(PICTURE_THREADS) QT_QPA_PLATFORM=offscreen \
 	taskset -c $(PICTURE_CPUS) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/$(2).log; exit 1; }
 
-picture: $(LAYOUT_DIR)/final.odb
-	rm -f $(PICTURES:%=$(LAYOUT_DIR)/%.png)
+picture: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/global_route.odb
+	rm -f $(PICTURES:%=$(LAYOUT_DIR)/%.png) $(LAYOUT_DIR)/global_route_gcells.txt
 	$(call run_picture,$(OPENROAD) -no_init -exit scripts/picture.tcl,picture)
 	$(call run_picture,$(OPENROAD) -no_init -exit scripts/picture_units.tcl,picture_units)
 	$(call run_picture,python3 scripts/picture_units.py,picture_units_draw)
+	$(call run_picture,$(LAYOUT_TOOL) -threads $(PICTURE_THREADS) -exit scripts/dump_gcells.tcl,dump_gcells)
 	$(call run_picture,$(OPENROAD) -no_init -exit scripts/picture_congestion.tcl,picture_congestion)
 	@for name in $(PICTURES); do \
 	  test -s $(LAYOUT_DIR)/$$name.png || { echo "no picture $(LAYOUT_DIR)/$$name.png"; exit 1; }; \
@@ -158,6 +160,18 @@ docs:
 	for file in $(wildcard doc/*.rst runs/*.rst); do \
 	  rst2html --halt=warning "$$file" "build/doc/$$(basename "$$file" .rst).html" || exit 1; \
 	done
+
+# RELEASED OUTLINE
+# Both grades' bases keep release 1.2's die, rows and pins, which the sign-off's frozen check
+# reads from signoff/release12_outline.def. The file is written from that release's routed base
+# (final.def of a build of its commit) by this target.
+RELEASE12_DEF ?=
+
+.PHONY: release12-outline
+
+release12-outline:
+	@test -f "$(RELEASE12_DEF)" || { echo "give RELEASE12_DEF, the routed base DEF of release 1.2"; exit 1; }
+	python3 scripts/outline_from_def.py $(RELEASE12_DEF) signoff/release12_outline.def "release 1.2's routed base"
 
 # CONTINUOUS INTEGRATION
 # The placed netlist, with its scan chains, is proved equal to the RTL with scan_en held at 0.
@@ -417,6 +431,32 @@ eco-check-route: $(ECO_LAYOUT_DIR)/final.odb
 	python3 scripts/check_router.py $(ECO_LAYOUT_DIR)/eco_route_drc.rpt signoff/pending
 
 eco-checks: eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv-routed
+
+# MASK COMPARISON
+# The ECO is a change of metal and vias: every GDS layer but the wiring and vias from Metal1 to
+# Metal5 must match the base's. A copy of the base GDS with one logic cell moved by a site must
+# fail on a front-end layer.
+PYTHON_EXE ?= python3
+MASK_CPUS ?= 12-14
+MASK_THREADS ?= 3
+compare_masks = taskset -c $(MASK_CPUS) timeout 3600 $(PYTHON_EXE) scripts/compare_masks.py $(1) $(2) \
+	--out $(3).rpt --threads $(MASK_THREADS) > $(3).log 2>&1
+
+.PHONY: check-masks check-masks-fails
+
+check-masks: $(LAYOUT_DIR)/vdu.gds $(ECO_LAYOUT_DIR)/vdu.gds
+	$(call compare_masks,$(LAYOUT_DIR)/vdu.gds,$(ECO_LAYOUT_DIR)/vdu.gds,$(ECO_LAYOUT_DIR)/masks) \
+	  || { tail -n 20 $(ECO_LAYOUT_DIR)/masks.log; exit 1; }
+	@tail -n 1 $(ECO_LAYOUT_DIR)/masks.log
+
+check-masks-fails: $(LAYOUT_DIR)/vdu.gds
+	@mkdir -p $(CHECK_DIR)
+	taskset -c $(MASK_CPUS) $(PYTHON_EXE) scripts/move_cell.py $(LAYOUT_DIR)/vdu.gds $(CHECK_DIR)/cell_moved.gds
+	@if $(call compare_masks,$(LAYOUT_DIR)/vdu.gds,$(CHECK_DIR)/cell_moved.gds,$(CHECK_DIR)/cell_moved); then \
+	  echo "the mask comparison passed a GDS with a cell moved"; exit 1; fi
+	@grep "^FAIL" $(CHECK_DIR)/cell_moved.log
+	@grep -Eq "^FAIL [0-9]+/[0-9]+ (Activ|GatPoly|Cont)\.drawing changed" $(CHECK_DIR)/cell_moved.log
+	@echo "the mask comparison failed on the moved cell, as it must"
 
 # HAND-OFF VIEWS
 # The views of one revision from its finished layout, as in 'make views VARIANT=eco'. They are

@@ -659,6 +659,143 @@ unused and ``scan_out`` tied low. In shift mode both clocks run at 50 MHz,
 clock gate.
 
 
+Spare cells
+===========
+
+Both grades' bases carry spare cells, so that the ECO revision is a change of
+metal and vias alone and shares every base layer with the base: the same
+cells in the same places, fill included. A spare is an ordinary library cell
+whose inputs are tied and whose output is open. Every spare's name starts
+with ``spare_``, followed by its cluster and kind (``spare_mouth4_flop2``,
+``spare_grid17_nor2b0``), and that prefix is how every check tells a spare
+from the design's cells.
+
+Kinds and ties
+--------------
+
+Each input is tied to the value that lets the cell serve with that input
+left on its tie: 1 on AND inputs and on the flop's reset, 0 on the rest. An
+``and4`` with one input left high is an ``and3``, and a flop whose
+``RESET_B`` stays on its tie is a flop without a reset.
+
+==========  ========================  ====================================
+kind        cell                      inputs tied high (the rest low)
+==========  ========================  ====================================
+flop        ``sg13g2_sdfrbpq_1``      ``RESET_B``
+mux2        ``sg13g2_mux2_1``
+a21o        ``sg13g2_a21o_1``         ``A1``, ``A2``
+a21oi       ``sg13g2_a21oi_1``        ``A1``, ``A2``
+o21ai       ``sg13g2_o21ai_1``        ``B1``
+nor2b       ``sg13g2_nor2b_1``        ``B_N``
+nand2       ``sg13g2_nand2_1``        ``A``, ``B``
+nor2        ``sg13g2_nor2_1``
+and2        ``sg13g2_and2_1``         ``A``, ``B``
+or2         ``sg13g2_or2_1``
+nor4        ``sg13g2_nor4_1``
+and4        ``sg13g2_and4_1``         all four
+inv         ``sg13g2_inv_1``
+xor2        ``sg13g2_xor2_1``
+buffer      ``sg13g2_buf_8``                                             
+delay       ``sg13g2_dlygate4sd3_1``
+==========  ========================  ====================================
+
+A spare flop's clock, scan enable and scan input are tied low like its data
+input, so spares draw leakage only and the clock tree does not see them. The
+flow's tie step ties the spares with the design's own tied pins, at most
+eight pins to a tie cell within 40 um, so every cluster keeps tie cells of
+both values within reach. The ECO's holding and slot flops need
+``RESET_B`` high, and each spare flop brings its own high tie.
+
+Clusters and zones
+------------------
+
+Spares stand in clusters of a fixed mix, each a block of two rows placed at
+the legal spot nearest its point, wholly inside one fence or outside all of
+them. A generic cluster holds one cell of each kind (16 cells, 258 um2).
+Its grid has a pitch of 240 um over the standard-cell area, takes every
+other point along the header queue strips (480 um), whose limit is routing
+rather than cells, and leaves out the macro field with its channels, the
+small fences and the dense zones.
+
+The dense zones stand where a late change of this unit lands: the register
+port front end at the north edge (``cfg_clk``), the channels' east mouths
+with the register file, read sequencer and merged read-stream register
+(``clk``), and the fold selector with the egress at the east edge. Each is
+sized from the blanking change (section Functional ECO) with half again to
+spare. The mouth's twelve clusters stand at even steps along the whole mouth,
+from ``rdata_hold`` at its north end through the sequencer to the merge's
+select registers.
+
+=========================  ========  ======================================================
+zone                       clusters  mix of one cluster
+=========================  ========  ======================================================
+mouth (``clk``)            12        3 flop, 2 mux2, 2 a21o, 3 nor2b, nor4, and4, nor2,
+                                     and2, or2, inv, buffer, delay
+port front end             5         3 flop, mux2, a21o, nor2b, and2, inv, delay
+(``cfg_clk``)
+unread input pins          15        buffer, in the rows under the pins
+fold selector and egress   4         generic
+grid                       42        generic
+=========================  ========  ======================================================
+
+The blanking change needs these cells in each zone. The count with half
+again is rounded up, and the zone holds at least that many.
+
+====================================  =======  =========  =============
+cells of the blanking change          needed   with half  in the zone
+====================================  =======  =========  =============
+port: flops of ``hold_wdata[11:2]``   10       15         15
+pins: input buffers                   10       15         15
+mouth: flops of the field and slot    24       36         36
+mouth: ``mux2`` of the field          12       18         24
+mouth: ``a21o`` of the read-back      12       18         24
+mouth: ``nor2b``                      16       24         36
+mouth: ``nor4`` of the decode         3        5          12
+mouth: ``and4`` (also as ``and3``)    2        3          12
+mouth: ``and2``                       3        5          12
+mouth: ``nor2``                       2        3          12
+mouth: ``or2`` (revision)             1        2          12
+mouth: buffer of ``hold_we``          1        2          12
+====================================  =======  =========  =============
+
+The fold selector and egress take no cell of the blanking change, and get
+four generic clusters as a reserve of their own.
+
+All spares together take at most 1% of the standard-cell area, which keeps
+the 150 MHz cell-area goal within reach. Release 2.1's bases carry 1,012
+spares (97 flops) in 17,184 um2, 0.88% of the standard-cell area at placement,
+with the tie cells that they add besides.
+
+Flow
+----
+
+The spares stage runs after global placement. It places each cluster, fixes
+its cells and joins their inputs to synthesis's tie nets, and the detailed
+placement's tie step gives them their own tie cells. The legalizer then
+places the design's cells around them. Repair, resizing, power recovery and
+every sweep find the spare gates by their name and leave them as placed and
+sized (the flow sets them dont_touch). Spare flops are left free, because the
+clock tree builder stops at a flop that is dont_touch.
+
+Checks and unused spares
+------------------------
+
+=================================  =================================================
+check                              an unused spare
+=================================  =================================================
+scan check and scan shift          a spare flop with clock, scan enable and scan
+                                   input on tie-low cells reads as tied, not
+                                   unstitched; one with its scan enable on
+                                   ``scan_en`` outside every chain fails
+equivalence (ours and sign-off's)  its open output is unused logic
+four-state check                   drives no output
+clock check                        is no clock sink
+fanout                             its tie nets hold at most eight pins
+power                              leakage only
+sign-off layout and decks          an ordinary placed cell
+=================================  =================================================
+
+
 Functional ECO
 ==============
 
@@ -802,33 +939,45 @@ Layout patch
 ------------
 
 No tool computes the functional patch, so the ECO stage edits the routed base
-database by hand, in the order below, and the equivalence check proves the
-result equal to the synthesized patched RTL. Cells are found by the register
-names that the base netlist keeps, and each new flop is an
-``sg13g2_sdfrbpq_1``, the base's scan flop, that takes the name synthesis gives the same register in
-the patched RTL, so that the check pairs them. The field's write enable is
-``hold_we`` and the 0x0014 hit alone, as in the RTL, since the rdata gate's
-clock already carries ``serve``.
+database in the order below, and the equivalence check proves the result
+equal to the synthesized patched RTL. The change is one of metal and vias
+alone. Every new gate and flop is a free spare (section Spare cells) of the
+kind that the logic needs, the one nearest its loads and drivers. The stage
+moves the spare's pins from their ties onto the change's nets, and adds,
+moves, resizes or removes no cell, so fill stays as it is. Base registers are
+found by the names that the base netlist keeps. Each flop's output net takes
+the name that synthesis gives the same register in the patched RTL, and the
+stage stops if the patched RTL has no such register. The field's write
+enable is ``hold_we`` and the 0x0014 hit alone, as in the RTL, since the
+rdata gate's clock already carries ``serve``.
 
-#. Fill is removed.
-#. ``hold_wdata[11:2]`` get scan flops on the holding clock's leaves, with
-   ``D`` from an input buffer on each ``cfg_wdata`` port and ``RESET_B``
-   tied high like the other holding flops.
-#. One decode of ``hold_addr`` gives the hits on 0x0000 and 0x0014. With
-   ``hold_we`` and the rdata gate's enable (``serve``) it gives the field's
+#. ``hold_wdata[11:2]`` take spare flops of the port front end on the
+   holding clock's leaves, with ``D`` from a spare buffer under each
+   ``cfg_wdata`` pin. Their ``RESET_B`` stays on its high tie, like the other
+   holding flops' reset.
+#. One decode of ``hold_addr`` gives the hits on 0x0000 and 0x0014 (three
+   ``nor4``, two ``nor2``, an ``and4``, and an ``and4`` with one input on its
+   high tie for the three-input hit). With ``hold_we`` it gives the field's
    write enable, and with ``~hold_we`` the read select.
-#. The field gets scan flops on the rdata gate's leaves, each behind a
-   ``mux2`` that holds it, with the main reset on ``RESET_B``.
-#. Each of ``rdata_hold[11:0]`` gets an ``a21o`` ahead of its ``D`` that adds
-   the field bit on a read of 0x0014. Bits 8 and 9 get a gate each that moves
-   VERSION's revision from 0x01 to 0x02.
-#. ``slot_blank`` gets scan flops on the info gate's leaves, with ``D`` from
-   the field.
-#. Each ``tag_c_select[c]`` flop takes ``D`` from a ``nor2b`` of
+#. The field takes spare flops on the rdata gate's leaves, each behind a
+   spare ``mux2`` that holds it, with the main reset on ``RESET_B``.
+#. Each of ``rdata_hold[11:0]`` gets a spare ``a21o`` ahead of its ``D``
+   that adds the field bit on a read of 0x0014. Bits 8 and 9 get a ``nor2b``
+   and an ``or2`` that move VERSION's revision from 0x01 to 0x02.
+#. ``slot_blank`` takes spare flops on the info gate's leaves, with ``D`` from
+   the field and the reset on its high tie.
+#. Each ``tag_c_select[c]`` flop takes ``D`` from a spare ``nor2b`` of
    ``slot_blank[c]`` and ``tag_b_select[c]``.
-#. New flops are stitched into their chains, new and moved cells are
-   legalized with every other cell locked, the changed nets are routed
-   incrementally, and fill and GDS follow.
+#. The new flops are stitched into their chains, the wires of every changed
+   net are taken up and routed again on Metal2 to Metal5 with the rest left
+   in place, and the GDS follows. An antenna miss would be mended by a layer
+   jump and a hold miss by a spare delay cell, since no cell can be added.
+
+The ECO's signal wires change Metal1 to Metal5 and Via1 to Via4, so it
+changes those masks, and the router may move untouched wires aside on them.
+TopVia1, TopMetal1, every base layer and the power grid's special wires stay
+as the base has them, which the sign-off's frozen check and the mask
+comparison of the two GDS prove.
 
 Scan
 ----

@@ -131,6 +131,19 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $tie_nets]
 puts "Tied pins: $tied_pins on $tie_count tie cells"
 
+# SPARES
+# Repair, resizing, power recovery and the sweeps find the spare gates by their name and leave
+# them as placed and sized. Spare flops stay free, since the clock tree builder stops at a
+# flop that is not.
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] getName] ne $scan_flop} {
+    $inst setDoNotTouch 1
+    incr spare_gates
+  }
+}
+puts "Spare gates kept from repair: $spare_gates"
+
 # REPAIR AND LEGALIZATION
 # Scan stitching left the scan enable with every flop on it, so the design rules come first.
 # The slew limit is the flow's own, tighter than the library's, because slow edges on long

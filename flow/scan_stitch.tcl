@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
-load_stage global_place
+load_stage spares
 read_constraints
 set block [ord::get_db_block]
 

@@ -567,6 +567,41 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10                    ;# percent
 set route_iterations 64
 
+# SPARE CELLS
+# Every spare's name starts with the prefix, which is how each check tells it from the design's
+# cells. Each input is tied to the value that lets the cell serve with that input unused: 1 on
+# AND inputs and on the reset, 0 on the rest.
+set spare_prefix spare_
+set spare_kinds {
+  flop   sg13g2_sdfrbpq_1     {D 0 CLK 0 SCE 0 SCD 0 RESET_B 1}
+  mux2   sg13g2_mux2_1        {A0 0 A1 0 S 0}
+  a21o   sg13g2_a21o_1        {A1 1 A2 1 B1 0}
+  a21oi  sg13g2_a21oi_1       {A1 1 A2 1 B1 0}
+  o21ai  sg13g2_o21ai_1       {A1 0 A2 0 B1 1}
+  nor2b  sg13g2_nor2b_1       {A 0 B_N 1}
+  nand2  sg13g2_nand2_1       {A 1 B 1}
+  nor2   sg13g2_nor2_1        {A 0 B 0}
+  and2   sg13g2_and2_1        {A 1 B 1}
+  or2    sg13g2_or2_1         {A 0 B 0}
+  nor4   sg13g2_nor4_1        {A 0 B 0 C 0 D 0}
+  and4   sg13g2_and4_1        {A 1 B 1 C 1 D 1}
+  inv    sg13g2_inv_1         {A 0}
+  xor2   sg13g2_xor2_1        {A 0 B 0}
+  buffer sg13g2_buf_8         {A 0}
+  delay  sg13g2_dlygate4sd3_1 {A 0}
+}
+set spare_mix(grid) {flop 1 mux2 1 a21o 1 a21oi 1 o21ai 1 nor2b 1 nand2 1 nor2 1 and2 1 or2 1 nor4 1
+  and4 1 inv 1 xor2 1 buffer 1 delay 1}
+set spare_mix(mouth) {flop 3 mux2 2 a21o 2 nor2b 3 nor4 1 and4 1 nor2 1 and2 1 or2 1 inv 1 buffer 1 delay 1}
+set spare_mix(port) {flop 3 mux2 1 a21o 1 nor2b 1 and2 1 inv 1 delay 1}
+set spare_mix(fold) $spare_mix(grid)
+set spare_clusters {mouth 12 port 5 fold 4}  ;# dense zones, clusters in each
+set spare_grid_pitch 240.0               ;# um
+set spare_strip_pitch 480.0              ;# um along the header queue strips
+set spare_port_buffers 15                ;# strong buffers under the unread input pins
+set spare_cluster_rows 2
+set spare_search 120.0                   ;# um, farthest move of a cluster from its grid point
+
 # TIE CELLS
 set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo

@@ -25,6 +25,7 @@ UNITS = [
     ("egress", "egress", 0x469990),
     ("regs", "register file and port", 0xffd700),
     ("clock", "clock buffers", 0x000000),
+    ("spare", "spare cells", 0xff0000),
 ]
 OUTLINES = [
     ("fence", "placement fence", 0x606060, 1),

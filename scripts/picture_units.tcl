@@ -20,6 +20,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
     dict set labels $inst fill
+  } elseif {[string match ${spare_prefix}* $name]} {
+    dict set labels $inst spare
   } elseif {[regexp {^(clkbuf_|clock_|macro_clock_|channel_clock_)} $name]} {
     dict set labels $inst clock
   } elseif {[regexp {[./]} $name] && [dict exists $unit_of_scope [top_scope $name]]} {
