@@ -7,7 +7,7 @@ CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 
-.PHONY: scan-shift scan-shift-fails x-check x-check-rtl x-check-placed x-check-fails
+.PHONY: scan-shift scan-shift-fails scan-spares-fails x-check x-check-rtl x-check-placed x-check-fails
 
 # design files, testbench, top, cache, log, more options
 check_sim = poppy sim -v $(CHECK_CELL_MODELS)/sg13g2_udp.v -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v \
@@ -36,7 +36,7 @@ scan-shift:
 
 # A copy in which the middle flop of chain 4 takes its scan data from two flops back must fail
 # the trace, and the shift against the lengths of the placed netlist.
-scan-shift-fails:
+scan-shift-fails: scan-spares-fails
 	$(need_placed_netlist)
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(PLACED_NETLIST) --header $(SCAN_DIR)/chains.svh \
@@ -51,6 +51,42 @@ scan-shift-fails:
 	@grep -q "^FAIL chain 4: length [0-9]*, marker after" $(SCAN_DIR)/cut_shift.log
 	@test "$$(grep -c '^FAIL chain' $(SCAN_DIR)/cut_shift.log)" = 1
 	@echo "the scan shift failed on the cut chain, as it must"
+
+# SPARE FLOPS
+# A copy of the placed netlist with tied spare cells, one spare flop used in the middle of chain 15,
+# must pass the trace. Two copies of it must then fail with exactly one FAIL line each: one with a
+# tied spare flop's SCE on scan_en, and one with the middle flop of chain 9 bypassed and its SCD
+# tied low.
+SPARE_DIR := $(SCAN_DIR)/spares
+
+scan-spares-fails:
+	$(need_placed_netlist)
+	@mkdir -p $(SPARE_DIR)
+	python3 tests/scan/add_spares.py $(PLACED_NETLIST) $(SPARE_DIR)/spares.v --use 15
+	python3 scripts/scan_chains.py $(SPARE_DIR)/spares.v > $(SPARE_DIR)/spares.log \
+	  || { cat $(SPARE_DIR)/spares.log; exit 1; }
+	@grep "^spare flops tied: [1-9][0-9]*, in chains: [1-9]" $(SPARE_DIR)/spares.log
+
+	python3 scripts/scan_chains.py $(SPARE_DIR)/spares.v --spare-scan-en --out $(SPARE_DIR)/spare_scan_en.v \
+	  > $(SPARE_DIR)/spare_scan_en.log || { cat $(SPARE_DIR)/spare_scan_en.log; exit 1; }
+	@grep "^spare on scan_en" $(SPARE_DIR)/spare_scan_en.log
+	@if python3 scripts/scan_chains.py $(SPARE_DIR)/spare_scan_en.v > $(SPARE_DIR)/spare_scan_en_trace.log; then \
+	  echo "the chain trace passed a spare flop on scan_en outside every chain"; exit 1; fi
+	@grep "^FAIL" $(SPARE_DIR)/spare_scan_en_trace.log
+	@flop=$$(sed -n 's/^spare on scan_en: \([^ ]*\) takes .*/\1/p' $(SPARE_DIR)/spare_scan_en.log); \
+	  test -n "$$flop" && grep -qxF "FAIL spare flop $$flop in no chain, SCE not tied low" $(SPARE_DIR)/spare_scan_en_trace.log
+	@test "$$(grep -c '^FAIL' $(SPARE_DIR)/spare_scan_en_trace.log)" = 1
+
+	python3 scripts/scan_chains.py $(SPARE_DIR)/spares.v --unchain 9 --out $(SPARE_DIR)/unchained.v \
+	  > $(SPARE_DIR)/unchained.log || { cat $(SPARE_DIR)/unchained.log; exit 1; }
+	@grep "^unchain" $(SPARE_DIR)/unchained.log
+	@if python3 scripts/scan_chains.py $(SPARE_DIR)/unchained.v > $(SPARE_DIR)/unchained_trace.log; then \
+	  echo "the chain trace passed a design flop outside every chain"; exit 1; fi
+	@grep "^FAIL" $(SPARE_DIR)/unchained_trace.log
+	@flop=$$(sed -n 's/^unchain: \(.*\) leaves chain 9, .*/\1/p' $(SPARE_DIR)/unchained.log); \
+	  test -n "$$flop" && grep -qxF "FAIL 1 scan flops in no chain, such as $$flop" $(SPARE_DIR)/unchained_trace.log
+	@test "$$(grep -c '^FAIL' $(SPARE_DIR)/unchained_trace.log)" = 1
+	@echo "the chain trace failed on both spare copies, as it must"
 
 # UNKNOWNS AFTER RESET
 xcheck_sim = $(call check_sim,$(1),tests/xcheck/vdu_xcheck_tb.sv,vdu_xcheck_tb,$(XCHECK_DIR)/cache-$(2),$(XCHECK_DIR)/$(2).log,)
