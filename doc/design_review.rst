@@ -8,7 +8,9 @@ and a second review of the fixed plan found three more cases. The ECO's plan
 The speed grade's plan (rows DR-11 to DR-14 from the plan's own review, and
 G-1 to G-7 from a review of the grade's register plan after its trial) was
 reviewed the same way before any RTL change; rows whose run of the grade is
-still to be made are marked open. Every
+still to be made are marked open. The plan of the spare cells and the
+metal-only ECO (rows DR-15 to DR-19) was reviewed the same way before its
+flow stages were written. Every
 fault that was shown with a failing case is listed below with its fix and
 the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
 testbench, and runs/ holds the flow records.
@@ -355,3 +357,56 @@ testbench, and runs/ holds the flow records.
      - The unit test runs with the define; its LATENCY is 25 for the first
        structure and 24, as at 150 MHz, for the final one.
      - tests/fft with and without the define (120 frames pass, latency 24)
+   * - DR-15
+     - A spare ``sg13g2_sdfrbpq_1`` with SCE and SCD tied low sits outside
+       every chain, and the scan check traces every scan flop's SCE to
+       ``scan_en`` and counts scan flops in no chain, so it fails on every
+       spare in all four revisions.
+     - serious
+     - Spares carry the name prefix ``spare_``, and the scan check reads a
+       spare flop with clock, SCE and SCD on tie-low cells as tied.
+     - scan check and scan shift on the bases with spares (97 spare flops
+       tied) and on the ECO revision (63 tied, 34 in chains);
+       ``make scan-spares-fails``: a spare with SCE on ``scan_en`` and a
+       design flop outside every chain each fail. The first ECO run, whose
+       new flops kept SCE on their ties, failed the check as well.
+   * - DR-16
+     - One tie cell per cluster gives about 30 tied pins against the
+       library's fanout limit of 8, the detailed placement's tie step
+       regroups every tie anyway, and the ECO's holding and slot flops need
+       ``RESET_B`` high, which a metal-only change cannot add.
+     - serious
+     - The spares are tied by the flow's own tie step at eight pins a tie.
+       Each input is tied to its non-controlling value, and every spare
+       flop's ``RESET_B`` is tied high, so each zone with spare flops has
+       high ties; the ECO's flops without a reset keep theirs.
+     - the sign-off's fanout check on the bases; the metal-only ECO of each
+       grade (no cell added)
+   * - DR-17
+     - VERSION is a constant that synthesis folds into the D logic of
+       ``rdata_hold[8]`` and ``rdata_hold[9]``, and 0x01 to 0x02 clears bit 8
+       as well as setting bit 9, so moving a tie changes nothing.
+     - serious
+     - The revision change is patch logic on spares (a ``nor2b`` and an
+       ``or2`` behind the decode of 0x0000), counted in the mouth zone's mix.
+     - the ECO revision's testbench (VERSION reads 0x02) and equivalence
+       with the patched RTL
+   * - DR-18
+     - Signals route on Metal2 to Metal5, the ECO reroutes its nets on all
+       of them and the router moves untouched neighbours aside, so a frozen
+       entry on Metal5 would fail.
+     - serious
+     - The ECO keeps TopVia1, TopMetal1, every base layer and the grid's
+       special wires, and its record names the masks that change.
+     - the sign-off's frozen check on the ECO revisions (base layers,
+       TopVia1, TopMetal1); the mask comparison of base and ECO GDS and its
+       failing copy with one cell moved
+   * - DR-19
+     - With two-input spares the 0x0014 hit takes five levels at fixed sites,
+       about 1.2 ns at the slow corner against the grade base's 1.144 ns of
+       read-back room, and a metal-only change cannot resize.
+     - serious
+     - The mouth zone's mix holds ``nor4`` and ``and4``, and each base keeps
+       the read-back room that a trial metal-only ECO on it needed.
+     - trial metal-only ECO on each grade's spare base and the clock check's
+       room at ``rdata_hold`` (``runs/spares.rst``)

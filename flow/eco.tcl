@@ -18,9 +18,8 @@ set block [ord::get_db_block]
 set db_master [ord::get_db]
 
 # BASE STATE
-# Fill goes first, so that the new cells find free sites beside their logic. The state of
-# every other cell is kept to count what the stage moves, resizes or removes.
-remove_fillers
+# The master and place of every cell, fill included, to prove that the change is one of metal
+# and vias only.
 set base_cells [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
@@ -29,8 +28,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # REGISTER NAMES
-# A new flop takes the name that synthesis gives the register in the patched RTL, so that the
-# equivalence check pairs the two. Base registers are found by their names before the '$'.
+# Every register that a spare flop takes must be one of the patched RTL's, and its output net
+# takes that register's name. Base registers are found by their names before the '$'.
 set file [open $::env(ECO_NETLIST)]
 set eco_text [read $file]
 close $file
@@ -62,26 +61,63 @@ proc location {inst} {
   return [list $x $y]
 }
 
+# SPARES
+# Free spares by master. A spare is free while its output is open.
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getFirstOutput] getNet] eq "NULL"} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+set used {}
+
+proc spare_zone {inst} {
+  if {![regexp "^${::spare_prefix}(\[a-z\]+)\[0-9\]+_" [$inst getName] -> zone]} {
+    error "[$inst getName] is no spare"
+  }
+  return $zone
+}
+
+# The free spare of a kind nearest the place given, with its pins freed for the change.
+proc take {kind place} {
+  set master ""
+  foreach {name cell ties} $::spare_kinds {
+    if {$name eq $kind} {
+      set master $cell
+    }
+  }
+  if {$master eq "" || ![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
+    error "no free spare $kind left"
+  }
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $::free $master] {
+    set distance [distance [centre $inst] $place]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+  $best setDoNotTouch 0
+  lappend ::used $best
+  return $best
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # EDIT HELPERS
-# Every net that gains or loses a pin is kept, so that its routing can be redone.
+# Every net that gains or loses a pin is kept, so that its routing can be redone. The tie nets
+# were kept from repair, and give up their spare pins here.
 set touched [dict create]
-set added {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] $net
   }
-}
-
-proc new_cell {name master place} {
-  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  if {$cell eq "NULL"} {
-    error "cannot add $master as $name"
-  }
-  $cell setLocation {*}$place
-  $cell setPlacementStatus PLACED
-  lappend ::added $cell
-  return $cell
 }
 
 proc new_net {name} {
@@ -95,8 +131,10 @@ proc new_net {name} {
 
 proc attach {cell pin net} {
   set iterm [$cell findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    touch [$iterm getNet]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $old setDoNotTouch 0
     $iterm disconnect
   }
   $iterm connect $net
@@ -156,42 +194,45 @@ proc scan_enable_nets {gate neighbours} {
   set cells $neighbours
   foreach net [gate_leaves $gate] {
     foreach sink [clock_sinks $net] {
-      lappend cells [$sink getInst]
+      if {![string match ${::spare_prefix}* [[$sink getInst] getName]]} {
+        lappend cells [$sink getInst]
+      }
     }
   }
   return [nets_of $cells $::scan_enable_pin]
 }
 
-# A scan flop of the patched RTL's register, clocked from a free slot of the gate's leaves.
+# A spare flop for the patched RTL's register, clocked from a free slot of the gate's leaves.
+# Without a reset net its reset stays on its high tie. Its output net takes the register's name.
 proc new_flop {register gate place data reset neighbours} {
   if {![dict exists $::synthesized $register]} {
     error "synthesis of the patched RTL has no register $register"
   }
-  set flop [new_cell [escaped [dict get $::synthesized $register]] $::scan_flop $place]
+  set flop [take flop $place]
+  set at [centre $flop]
   attach $flop D $data
-  attach $flop CLK [net_with_room [gate_leaves $gate] $place]
-  attach $flop RESET_B $reset
-  attach $flop $::scan_enable_pin [net_with_room [scan_enable_nets $gate $neighbours] $place]
+  attach $flop CLK [net_with_room [gate_leaves $gate] $at]
+  if {$reset ne ""} {
+    attach $flop RESET_B $reset
+  }
+  attach $flop $::scan_enable_pin [net_with_room [scan_enable_nets $gate $neighbours] $at]
+  lappend ::new_flops $flop
   return [list $flop [output $flop Q [escaped $register]]]
 }
+set new_flops {}
 
-proc gate {name master place inputs output_pin} {
-  set cell [new_cell $name $master $place]
+proc gate {name kind place inputs output_pin} {
+  set cell [take $kind $place]
   foreach {pin net} $inputs {
     attach $cell $pin $net
   }
   return [output $cell $output_pin ${name}_out]
 }
 
-# Tie cells for RESET_B of flops without a reset, one per leaf's worth of flops.
-proc tie_high {name place} {
-  set cell [new_cell $name sg13g2_tiehi $place]
-  return [output $cell L_HI ${name}_out]
-}
-
 # WRITE DATA HOLDING
 # Bits 11:2 of the write data were unread in the base, so their holding flops and port buffers
-# are new. They sit beside bit 1 on the holding gate's leaves.
+# come from spares: the strong buffers under the pins and the port zone's flops beside bit 1, on
+# the holding gate's leaves. These flops have no reset.
 set hold_gate u_cfg_port.u_hold_gate.u_cell
 set hold_place [location [register u_cfg_port.hold_wdata\[1\]]]
 set hold_neighbours [list [register u_cfg_port.hold_wdata\[0\]] [register u_cfg_port.hold_wdata\[1\]] \
@@ -201,15 +242,12 @@ dict set hold_data 0 [pin_net [register u_cfg_port.hold_wdata\[0\]] Q]
 dict set hold_data 1 [pin_net [register u_cfg_port.hold_wdata\[1\]] Q]
 set hold_flops {}
 for {set bit 2} {$bit < 12} {incr bit} {
-  if {($bit - 2) % $leaf_size == 0} {
-    set hold_tie [tie_high eco_hold_tie_$bit $hold_place]
-  }
   set port [$block findBTerm "cfg_wdata\[$bit\]"]
   set port_net [$port getNet]
   lassign [box_um [[lindex [$port getBPins] 0] getBBox]] x0 y0 x1 y1
-  set input [gate "cfg_wdata_${bit}_input" sg13g2_buf_2 \
-    [list [um [expr {($x0 + $x1) / 2}]] [um [expr {$y0 - 10.0}]]] [list A $port_net] X]
-  lassign [new_flop "u_cfg_port.hold_wdata\[$bit\]" $hold_gate $hold_place $input $hold_tie \
+  set input [gate "cfg_wdata_${bit}_input" buffer \
+    [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]] [list A $port_net] X]
+  lassign [new_flop "u_cfg_port.hold_wdata\[$bit\]" $hold_gate $hold_place $input "" \
     $hold_neighbours] flop q
   lappend hold_flops $flop
   dict set hold_data $bit $q
@@ -227,24 +265,25 @@ set decode_place [list [expr {round([::tcl::mathop::+ {*}[lmap place $rdata_plac
 for {set bit 0} {$bit < 16} {incr bit} {
   set address($bit) [pin_net [register u_cfg_port.hold_addr\[$bit\]] Q]
 }
-set write [gate eco_hold_we_buffer sg13g2_buf_2 $decode_place [list A [pin_net [register u_cfg_port.hold_we] Q]] X]
-set upper [gate eco_address_zero_upper sg13g2_nor4_1 $decode_place \
+set write [gate eco_hold_we_buffer buffer $decode_place [list A [pin_net [register u_cfg_port.hold_we] Q]] X]
+set upper [gate eco_address_zero_upper nor4 $decode_place \
   [list A $address(15) B $address(14) C $address(13) D $address(12)] Y]
-set middle [gate eco_address_zero_middle sg13g2_nor4_1 $decode_place \
+set middle [gate eco_address_zero_middle nor4 $decode_place \
   [list A $address(11) B $address(10) C $address(9) D $address(8)] Y]
-set lower [gate eco_address_zero_lower sg13g2_nor4_1 $decode_place \
+set lower [gate eco_address_zero_lower nor4 $decode_place \
   [list A $address(7) B $address(6) C $address(5) D $address(3)] Y]
-set lowest [gate eco_address_zero_lowest sg13g2_nor2_1 $decode_place [list A $address(1) B $address(0)] Y]
-set common [gate eco_address_common sg13g2_and4_1 $decode_place \
+set lowest [gate eco_address_zero_lowest nor2 $decode_place [list A $address(1) B $address(0)] Y]
+set common [gate eco_address_common and4 $decode_place \
   [list A $upper B $middle C $lower D $lowest] X]
-set hit_blank [gate eco_address_blank sg13g2_and3_1 $decode_place [list A $common B $address(4) C $address(2)] X]
-set zero_42 [gate eco_address_zero_4_2 sg13g2_nor2_1 $decode_place [list A $address(4) B $address(2)] Y]
-set hit_version [gate eco_address_version sg13g2_and2_1 $decode_place [list A $common B $zero_42] X]
-set read_version [gate eco_read_version sg13g2_nor2b_1 $decode_place [list A $write B_N $hit_version] Y]
+# The hit on 0x0014 takes an and4, whose fourth input stays on its high tie.
+set hit_blank [gate eco_address_blank and4 $decode_place [list A $common B $address(4) C $address(2)] X]
+set zero_42 [gate eco_address_zero_4_2 nor2 $decode_place [list A $address(4) B $address(2)] Y]
+set hit_version [gate eco_address_version and2 $decode_place [list A $common B $zero_42] X]
+set read_version [gate eco_read_version nor2b $decode_place [list A $write B_N $hit_version] Y]
 foreach half {0 1} {
-  set write_blank($half) [gate eco_write_blank_$half sg13g2_and2_1 $decode_place \
+  set write_blank($half) [gate eco_write_blank_$half and2 $decode_place \
     [list A $hit_blank B $write] X]
-  set read_blank($half) [gate eco_read_blank_$half sg13g2_nor2b_1 $decode_place \
+  set read_blank($half) [gate eco_read_blank_$half nor2b $decode_place \
     [list A $write B_N $hit_blank] Y]
 }
 
@@ -265,7 +304,7 @@ set main_reset_nets [nets_of $main_resets RESET_B]
 set field_flops {}
 for {set bit 0} {$bit < 12} {incr bit} {
   set place [lindex $rdata_places $bit]
-  set hold_mux [new_cell eco_blank_hold_$bit sg13g2_mux2_1 $place]
+  set hold_mux [take mux2 $place]
   set next [output $hold_mux X eco_blank_hold_${bit}_out]
   lassign [new_flop "u_regs.blank_mask\[$bit\]" $rdata_gate $place $next \
     [net_with_room $main_reset_nets $place] $rdata_neighbours] flop q
@@ -283,11 +322,11 @@ for {set bit 0} {$bit < 12} {incr bit} {
   set before [pin_net $holding D]
   set place [location $holding]
   if {$bit == 8} {
-    set before [gate eco_revision_$bit sg13g2_nor2b_1 $place [list A $read_version B_N $before] Y]
+    set before [gate eco_revision_$bit nor2b $place [list A $read_version B_N $before] Y]
   } elseif {$bit == 9} {
-    set before [gate eco_revision_$bit sg13g2_or2_1 $place [list A $before B $read_version] X]
+    set before [gate eco_revision_$bit or2 $place [list A $before B $read_version] X]
   }
-  set after [gate eco_read_blank_bit_$bit sg13g2_a21o_1 $place \
+  set after [gate eco_read_blank_bit_$bit a21o $place \
     [list A1 $read_blank([expr {$bit / 6}]) A2 $field($bit) B1 $before] X]
   attach $holding D $after
 }
@@ -303,11 +342,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set info_place [location [register u_read_sequencer.slot_k\[0\]]]
 set slot_flops {}
 for {set channel 0} {$channel < 12} {incr channel} {
-  if {$channel % $leaf_size == 0} {
-    set slot_tie [tie_high eco_slot_tie_$channel $info_place]
-  }
-  lassign [new_flop "u_read_sequencer.slot_blank\[$channel\]" $info_gate $info_place $field($channel) \
-    $slot_tie $info_neighbours] flop q
+  lassign [new_flop "u_read_sequencer.slot_blank\[$channel\]" $info_gate $info_place $field($channel) "" \
+    $info_neighbours] flop q
   lappend slot_flops $flop
   set slot_blank($channel) $q
 }
@@ -316,7 +352,7 @@ for {set channel 0} {$channel < 12} {incr channel} {
 # The last select tag of the merge loads tag_b_select & ~slot_blank.
 for {set channel 0} {$channel < 12} {incr channel} {
   set tag [register u_channel_store.tag_c_select\[$channel\]]
-  set select [gate eco_select_$channel sg13g2_nor2b_1 [location $tag] \
+  set select [gate eco_select_$channel nor2b [location $tag] \
     [list A $slot_blank($channel) B_N [pin_net $tag D]] Y]
   attach $tag D $select
 }
@@ -361,7 +397,7 @@ proc stitch {flop} {
     set best_distance 1e18
     foreach sink [clock_sinks [pin_net $flop CLK]] {
       set other [$sink getInst]
-      if {$other eq $flop || $other in $::added} {
+      if {$other in $::new_flops} {
         continue
       }
       set successor [scan_successor $other $depth_limit]
@@ -395,23 +431,9 @@ dict for {name net} $touched {
   }
 }
 
-# LEGALIZATION
-# Every base cell is locked, so that only the new cells find sites.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # ROUTING
-# The wires of every touched net are taken up and routed again with the rest left in place.
+# No cell moves, so the wires of every touched net are taken up and routed again with the rest
+# left in place, on the signal layers alone.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -431,20 +453,12 @@ if {[file exists $drc_report]} {
 puts "Router violations: $violations"
 check_antennas
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # CELL COUNTS
-# Fill is left out of every count.
+# Fill counts too, since every base layer stays as it is. Any added, removed, resized or moved
+# cell stops the stage.
 set counts [dict create added 0 removed 0 resized 0 moved 0]
 set present [dict create]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $fill_cells} {
-    continue
-  }
   set name [$inst getName]
   dict set present $name 1
   if {![dict exists $base_cells $name]} {
@@ -453,7 +467,7 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $base_cells $name] base_master x y orient
   lassign [$inst getLocation] now_x now_y
-  if {$base_master ne $master} {
+  if {$base_master ne [[$inst getMaster] getName]} {
     dict incr counts resized
   }
   if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
@@ -461,17 +475,51 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name state} $base_cells {
-  if {![dict exists $present $name] && [lindex $state 0] ni $fill_cells} {
+  if {![dict exists $present $name]} {
     dict incr counts removed
   }
+}
+
+# SPARES USED
+# By zone and kind, with those left free.
+set usage [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  set key [list [spare_zone $inst] [[$inst getMaster] getName]]
+  if {![dict exists $usage $key]} {
+    dict set usage $key {0 0}
+  }
+  lassign [dict get $usage $key] in_use left
+  if {$inst in $used} {
+    incr in_use
+  } else {
+    incr left
+  }
+  dict set usage $key [list $in_use $left]
 }
 set report [open $layout_dir/eco_cells.rpt w]
 dict for {kind count} $counts {
   puts $report "$kind $count"
 }
+puts $report "spares_used [llength $used]"
 puts $report "nets_rerouted [dict size $touched]"
 close $report
-puts "ECO cells: $counts, [dict size $touched] nets rerouted"
+set report [open $layout_dir/eco_spares.rpt w]
+puts $report "zone kind used free"
+foreach key [lsort [dict keys $usage]] {
+  puts $report "$key [dict get $usage $key]"
+}
+close $report
+puts "ECO cells: $counts, [llength $used] spares used, [dict size $touched] nets rerouted"
+set eco_cell_limit 250                   ;# cells that a change may add or move, from the specification
+if {[llength $used] > $eco_cell_limit} {
+  error "[llength $used] spares used, over $eco_cell_limit"
+}
+if {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized] + [dict get $counts moved]} {
+  error "the change is not one of metal and vias alone: $counts"
+}
 
 # FINAL VIEWS
 write_db $layout_dir/final.odb

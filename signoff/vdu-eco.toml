@@ -15,13 +15,15 @@ what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the registers use write data bits 11:0 only; the other bits are reserved and ignored"
 
-# The ECO is a script on the routed base: ports, pins, outline and every base cell stay where
-# they are, and the clock tree gains only the ECO's flops on the leaves kept free for them.
+# The ECO is a change of metal and vias on the routed base: every base layer, the ports, pins,
+# outline and the top via and metal layers stay as they are, and the clock tree gains only the
+# spare flops that the change takes, on the leaves kept free for them.
 [frozen]
 start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg_port.hold_wdata*", "u_regs.blank_mask*", "u_read_sequencer.slot_blank*"]
-reason = "the blanking field, its slot copy and write data bits 11:2 are new flops on reserved clock leaves"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+except = ["spare_*_flop*"]
+reason = "the blanking field, its slot copy and write data bits 11:2 are spare flops that the change joins to free slots of their clock leaves"
 
 [[goal]]
 figure = "eco_cells"
