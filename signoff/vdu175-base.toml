@@ -15,9 +15,9 @@ what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the registers use write data bits 1:0 only; the other bits are reserved and ignored"
 
-# The grade takes the 150 MHz grade's slot: its ports, pin positions, pin order and outline are
-# those of the routed 150 MHz base (built first by make signoff); the cells inside are its own.
+# Both grades keep release 1.2's ports, pins, pin order and outline, as that release's routed
+# base has them.
 [frozen]
-start = "build/layout/final.def"
+start = "signoff/release12_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 175 MHz grade fits the same slot of the SoC as the 150 MHz grade"
