@@ -4,35 +4,80 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $layout_dir/global_route.def
-set die [box_um [[ord::get_db_block] getDieArea]]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [box_um [$block getDieArea]]
 
-# GLOBAL ROUTE
-# The router relaxes the clock trunks' non-default rule one net at a time while overflow
-# remains, each time with its full count of extra passes. The default of 50 passes took
-# about a quarter of an hour a net here, so the map takes 5.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# GCELL GRID
+# The DEF gives the grid lines only. Capacity and usage are those of the flow's global route,
+# which scripts/dump_gcells.tcl reads from global_route.odb in the layout tool, since this
+# tool cannot read that database.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "no gcell grid in $layout_dir/global_route.def"
 }
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 5 -verbose \
-  -congestion_report_file $layout_dir/vdu_congestion.rpt]
+set columns [$grid getGridX]
+set rows [$grid getGridY]
+set file [open $layout_dir/global_route_gcells.txt]
+set lines [split [string trimright [read $file]] "\n"]
+close $file
+if {[lindex $lines 0] ne "columns $columns" || [lindex $lines 1] ne "rows $rows"} {
+  error "the gcell dump does not fit the grid of $layout_dir/global_route.def"
+}
+set layers {}
+set index 2
+while {$index < [llength $lines]} {
+  lassign [lindex $lines $index] key name
+  set layer [$tech findLayer $name]
+  if {$key ne "layer" || $layer eq "NULL" || $index + [llength $columns] >= [llength $lines]} {
+    error "unexpected or short layer in the gcell dump at line [expr {$index + 1}]"
+  }
+  lappend layers $layer
+  lassign {0 0 0 0} capacity usage overflow crowded
+  for {set x 0} {$x < [llength $columns]} {incr x} {
+    set values [lindex $lines [incr index]]
+    if {[llength $values] != 2 * [llength $rows]} {
+      error "line [expr {$index + 1}] of the gcell dump has [llength $values] values"
+    }
+    set y 0
+    foreach {cap use} $values {
+      $grid setCapacity $layer $x $y $cap
+      $grid setUsage $layer $x $y $use
+      incr capacity $cap
+      incr usage $use
+      if {$use > $cap} {
+        incr overflow [expr {$use - $cap}]
+        incr crowded
+      }
+      incr y
+    }
+  }
+  set total($layer) [list $capacity $usage $overflow $crowded]
+  incr index
+}
+set signal_levels [expr {[[$tech findLayer $max_signal_layer] getRoutingLevel] \
+  - [[$tech findLayer $min_signal_layer] getRoutingLevel] + 1}]
+if {[llength $layers] != $signal_levels} {
+  error "the gcell dump holds [llength $layers] layers, not $signal_levels"
+}
 
 # OVERFLOW BY LAYER
-set lines [split $route_log "\n"]
-set first [lsearch -regexp $lines {^Layer\s+Resource\s+Demand}]
-set last [lsearch -start $first -regexp $lines {^Total\s}]
-if {$first < 0 || $last < 0} {
-  error "no congestion report from the global route"
-}
 set report [open $layout_dir/vdu_congestion.txt w]
-puts $report "Global route of $layout_dir/global_route.def, layers $min_signal_layer-$max_signal_layer,\
-  adjustments $route_adjustments"
+puts $report "Global route of the flow in $layout_dir/global_route.odb, adjustments $route_adjustments"
+puts $report "Usage counts the tracks that the adjustments and obstructions take."
 puts $report ""
-puts $report [join [lrange $lines $first $last] "\n"]
+puts $report [format "%-8s %10s %10s %9s %7s" Layer Capacity Usage Overflow Gcells]
+set sum {0 0 0 0}
+foreach layer $layers {
+  puts $report [format "%-8s %10d %10d %9d %7d" [$layer getName] {*}$total($layer)]
+  set sum [lmap a $sum b $total($layer) {expr {$a + $b}}]
+}
+puts $report [format "%-8s %10d %10d %9d %7d" Total {*}$sum]
 close $report
 
 # HEAT MAP
-# Routing usage of each gcell and nothing else. The macros show as closed gcells.
+# Each gcell shows the fuller of its two directions, usage over capacity summed over the layers
+# of that direction. The macros show as closed gcells.
 gui::set_heatmap Routing Layer All
 gui::set_heatmap Routing Alpha 255
 gui::set_heatmap Routing ShowLegend 1
