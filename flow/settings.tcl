@@ -556,8 +556,12 @@ set speed_grade [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "v
 set port_buffer_cell [dict get {vdu {} vdu175 sg13g2_buf_8} $speed_grade]
 set repair_setup_margin 0.05             ;# ns, trial
 set route_repair_margin 0.02             ;# ns, on the extracted routes
-set eco_room_pins {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.nd_code*/D}
-set eco_room 1.0                         ;# ns, what the blanking ECO took at the read-back
+# The blanking ECO's endpoints keep the setup slack that a trial metal-only ECO on each grade's
+# spare base took there at the slow corner: 1.75 ns at 150 MHz, where the new read-back path from
+# hold_addr binds, and 1.06 ns at 175 MHz.
+set eco_room_pins [concat {u_channel_store.tag_c_select*/D u_regs.nd_code*/D} \
+  [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {string cat "u_regs.rdata_hold\[$bit\]*/D"}]]
+set eco_room [dict get {vdu 1.8 vdu175 1.1} $speed_grade] ;# ns
 set eco_room_rounds 20
 
 # ROUTING

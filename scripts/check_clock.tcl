@@ -5,10 +5,7 @@ set max_insertion 3.0                    ;# ns at the slow corner
 set min_lead(slow) 0.69                  ;# hold into the macros at each corner
 set min_lead(fast) 0.29
 set max_lead_slow [expr {$macro_lead + $macro_lead_tolerance}]
-set eco_room_margin 40.0                 ;# um around the leaves' registers
-set eco_room_per_flop 100.0             ;# um2 for a scan flop and its gate, with room to legalize
-set eco_timing_room 1.0                  ;# ns, what the ECO took at the read-back on the sign-off of eco-1
-set eco_endpoints {u_channel_store.tag_c_select*/D u_regs.rdata_hold*/D u_regs.nd_code*/D}
+set spare_reach 150.0                    ;# um around the leaves' registers
 # On the ECO's layout the reserved slots and room are taken, and the leaves must only stay
 # within the fanout limit.
 set eco_applied [expr {[info exists ::env(ECO_APPLIED)] && $::env(ECO_APPLIED)}]
@@ -154,7 +151,7 @@ proc free_area {box} {
 }
 
 # ECO LEAVES
-# Free slots on the leaves that the blanking ECO's flops will join, and free room beside them.
+# Free slots on the leaves that the blanking ECO's flops will join, and free spare flops near them.
 foreach {gate slots} $eco_leaf_slots {
   set free 0
   set x0 1e9
@@ -186,22 +183,33 @@ foreach {gate slots} $eco_leaf_slots {
   if {![llength $listing]} {
     continue
   }
-  set box [list [expr {$x0 - $eco_room_margin}] [expr {$y0 - $eco_room_margin}] \
-    [expr {$x1 + $eco_room_margin}] [expr {$y1 + $eco_room_margin}]]
-  lassign [free_area $box] free_area total_area
-  set room [expr {$slots * $eco_room_per_flop}]
-  verdict [expr {$free_area >= $room}] [format \
-    "room for flops within %.0f um of those leaves' registers %.0f of %.0f um2 (at least %.0f)" \
-    $eco_room_margin $free_area $total_area $room]
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ne $scan_flop || \
+        [[$inst getFirstOutput] getNet] ne "NULL"} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] u0 v0 u1 v1
+    if {$u1 >= $x0 - $spare_reach && $u0 <= $x1 + $spare_reach && $v1 >= $y0 - $spare_reach && \
+        $v0 <= $y1 + $spare_reach} {
+      incr spares
+    }
+  }
+  verdict [expr {$spares >= $slots}] [format \
+    "free spare flops within %.0f um of those leaves' registers %d (at least %d)" $spare_reach $spares $slots]
 }
 
 # ECO TIMING ROOM
-# The blanking gate goes in ahead of the last select tag of the merge, the field loads like
-# nd_code and joins the read-back ahead of rdata_hold, so those endpoints keep room for a gate.
-foreach pattern [expr {$eco_applied ? {} : $eco_endpoints}] {
+# The blanking change's endpoints keep the room that the flow's settings give them, which is
+# what a trial metal-only ECO took there.
+set room_groups [dict create]
+foreach pattern [expr {$eco_applied ? {} : $eco_room_pins}] {
+  dict lappend room_groups [regsub {\[\d+\]\*} $pattern {[11:0]}] $pattern
+}
+dict for {pattern members} $room_groups {
   set worst 1e9
   set count 0
-  foreach pin [get_pins -quiet $pattern] {
+  foreach pin [get_pins -quiet $members] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack > 1e20} {
       continue
@@ -209,8 +217,8 @@ foreach pattern [expr {$eco_applied ? {} : $eco_endpoints}] {
     set worst [expr {min($worst, $slack)}]
     incr count
   }
-  verdict [expr {$count > 0 && $worst >= $eco_timing_room}] [format \
-    "setup slack at %s: %.3f ns over %d pins (at least %.2f)" $pattern $worst $count $eco_timing_room]
+  verdict [expr {$count > 0 && $worst >= $eco_room}] [format \
+    "setup slack at %s: %.3f ns over %d pins (at least %.2f)" $pattern $worst $count $eco_room]
 }
 
 # SKEW AND INSERTION
