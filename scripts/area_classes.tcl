@@ -30,6 +30,9 @@ proc unit_of {name} {
 proc kind_of {inst} {
   set master [[$inst getMaster] getName]
   set name [plain_name $inst]
+  if {[string match ${::spare_prefix}* $name]} {
+    return spare
+  }
   if {[string match sg13g2_*df* $master]} {
     return register
   }

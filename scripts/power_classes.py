@@ -5,11 +5,13 @@ import re
 import sys
 from pathlib import Path
 
-KINDS = ("registers", "logic and repeaters", "clock tree", "clock gates", "macros")
+KINDS = ("registers", "logic and repeaters", "clock tree", "clock gates", "macros", "spares")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|clknet|cts|channel_clock|macro_clock|clock_input)")
 
 
 def kind(instance, cell):
+    if instance.lstrip("\\").startswith("spare_"):
+        return "spares"
     if cell.startswith("RM_"):
         return "macros"
     if re.match(r"sg13g2_s?dfr", cell):
@@ -29,12 +31,17 @@ def main():
         if not table.is_file():
             sys.exit(f"{table}: no power table")
         totals = dict.fromkeys(KINDS, 0.0)
+        leakage = dict.fromkeys(KINDS, 0.0)
         with open(table) as file:
             for row in csv.DictReader(file, delimiter="\t"):
-                totals[kind(row["instance"], row["cell"])] += float(row["total_w"])
+                name = kind(row["instance"], row["cell"])
+                totals[name] += float(row["total_w"])
+                leakage[name] += float(row["leakage_w"])
         total = sum(totals.values())
         figures = "  ".join(f"{name} {1000 * value:.2f}" for name, value in totals.items())
         print(f"{directory}: total {1000 * total:.2f} mW  {figures}")
+        figures = "  ".join(f"{name} {1e6 * value:.2f}" for name, value in leakage.items())
+        print(f"{directory}: leakage {1e6 * sum(leakage.values()):.2f} uW  {figures}")
 
 
 if __name__ == "__main__":
