@@ -228,7 +228,7 @@ signoff-grade: gds eco-gds
 # placed checks and the early sign-off. Each grade's targets run in order.
 CI_150 := function eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
 	scan-shift-fails x-check x-check-fails early gds check-route equiv-routed eco-bench eco \
-	eco-check-route eco-equiv-routed
+	eco-check-route eco-equiv-routed eco-gds eco-scan-shift check-masks
 CI_175 := function eco-function place check-slack check-floorplan early eco-bench
 CI_175_CPUS ?= 8-14
 
@@ -237,8 +237,9 @@ CI_175_CPUS ?= 8-14
 ci:
 	$(MAKE) -j 2 ci-150 ci-175
 
+# The mask comparison comes last, when the 175 MHz grade's cores are free.
 ci-150:
-	$(MAKE) -j 1 GRADE=150 $(CI_150)
+	$(MAKE) -j 1 GRADE=150 MASK_CPUS=$(CI_175_CPUS) MASK_THREADS=6 $(CI_150)
 
 ci-175:
 	$(MAKE) -j 1 GRADE=175 LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_175)
@@ -388,7 +389,7 @@ eco-bench: $(ECO_DIR)/rtl.done $(ECO_DIR)/blank_design.json
 	$(ECO_BENCH_ENV) LANES=2 tools/sim_bench.sh
 
 # ECO LAYOUT
-# The ECO stage patches the routed base. It reruns when the base's stamp or the content of its
+# The metal-only ECO stage takes spares of the routed base. It reruns when the base's stamp or the
 # script, settings, constraints or the patched RTL's netlist changes.
 .PHONY: eco eco-gds eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv-routed eco-checks
 
@@ -413,7 +414,8 @@ $(ECO_LAYOUT_DIR)/power.toml: $(ECO_LAYOUT_DIR)/final.odb scripts/power_sources.
 eco-gds: $(ECO_LAYOUT_DIR)/vdu.gds $(ECO_LAYOUT_DIR)/power.toml
 
 # The ECO's own checks: clock leaves within the limit, scan shift and four-state reset on its
-# netlist, and its netlist proved equal to the patched RTL.
+# netlist, its netlist proved equal to the patched RTL, and its GDS compared with the base's
+# layer by layer.
 eco-check-clock: $(ECO_LAYOUT_DIR)/final.odb
 	ECO_APPLIED=1 CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
 	  LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
@@ -430,7 +432,7 @@ eco-equiv-routed: $(ECO_LAYOUT_DIR)/final.odb
 eco-check-route: $(ECO_LAYOUT_DIR)/final.odb
 	python3 scripts/check_router.py $(ECO_LAYOUT_DIR)/eco_route_drc.rpt signoff/pending
 
-eco-checks: eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv-routed
+eco-checks: eco-check-clock eco-check-route eco-scan-shift eco-x-check eco-equiv-routed check-masks check-masks-fails
 
 # MASK COMPARISON
 # The ECO is a change of metal and vias: every GDS layer but the wiring and vias from Metal1 to
