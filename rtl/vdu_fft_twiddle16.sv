@@ -14,9 +14,9 @@ module vdu_fft_twiddle16 (
 `ifdef VDU_175
   // CONSTANT PARTIAL PRODUCTS
   // |C| and |S| of W16^n are 0, 6270, 11585, 15137 or 16384, and S is never negative.
-  // Each constant is split at bit 7, and both products of a term go straight
-  // into the rounding sum.
-  localparam logic [14:0] CONSTANT [5] = '{15'd0, 15'd6270, 15'd11585, 15'd15137, 15'd16384};
+  // Each constant is split at bit 7, and both products of a term go straight into the
+  // rounding sum. The table is packed, as a plain Verilog reader refuses an unpacked one.
+  localparam logic [74:0] CONSTANTS = {15'd16384, 15'd15137, 15'd11585, 15'd6270, 15'd0};
 
   logic signed [25:0] re_low  [5];
   logic signed [26:0] re_high [5];
@@ -25,10 +25,10 @@ module vdu_fft_twiddle16 (
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      re_low[i]  = in_re * $signed({1'b0, CONSTANT[i][6:0]});
-      re_high[i] = in_re * $signed({1'b0, CONSTANT[i][14:7]});
-      im_low[i]  = in_im * $signed({1'b0, CONSTANT[i][6:0]});
-      im_high[i] = in_im * $signed({1'b0, CONSTANT[i][14:7]});
+      re_low[i]  = in_re * $signed({1'b0, CONSTANTS[15*i +: 7]});
+      re_high[i] = in_re * $signed({1'b0, CONSTANTS[15*i+7 +: 8]});
+      im_low[i]  = in_im * $signed({1'b0, CONSTANTS[15*i +: 7]});
+      im_high[i] = in_im * $signed({1'b0, CONSTANTS[15*i+7 +: 8]});
     end
   end
 
@@ -84,7 +84,9 @@ module vdu_fft_twiddle16 (
 
   // SIGNS AND ROUNDING
   // A negated term is added as the complements of its two partials. Their two
-  // +1s, one of them at bit 7, join the rounding constant as 129 each.
+  // +1s, one of them at bit 7, join the rounding constant as 129 each. A cast
+  // under ~ is parenthesized, as a plain Verilog reader takes ~SW'(x) as a
+  // cast to the width ~SW.
   logic [SW-1:0] sum_re;
   logic [SW-1:0] sum_im;
 
@@ -93,7 +95,7 @@ module vdu_fft_twiddle16 (
            + SW'(im_s_low) + (SW'(im_s_high) << 7)
            + (SW'(8192) + SW'(129) * SW'(c_neg));
     sum_im = (SW'(im_c_low) ^ {SW{c_neg}}) + ((SW'(im_c_high) ^ {SW{c_neg}}) << 7)
-           + ~SW'(re_s_low) + (~SW'(re_s_high) << 7)
+           + ~(SW'(re_s_low)) + (~(SW'(re_s_high)) << 7)
            + (SW'(8321) + SW'(129) * SW'(c_neg));
   end
 `else

@@ -352,6 +352,22 @@ the reset never reaches. The stage is now listed under ``[[retimed]]`` in
 equivalence check proves. The record check wants the grade's row in
 ``runs/signoff.csv``, written by a run with ``--record``.
 
+For release 2.1 the cause was traced, and the reason above was wrong. No step
+of synthesis changes these registers: its register record keeps all 200 as
+they are, and their next states proved equal from free register states
+between the RTL, synthesis's first and mapped stages and the routed netlist
+(lane 0, 390 register bits). The register check's plain Verilog reader could
+not read the grade's twiddle RTL (``syntax error, unexpected '['`` on the
+unpacked constant table, then a cast ``~SW'(x)`` read as a cast to the width
+``~SW``), so it compared the grade through its other reader alone and paired
+the stage's registers wrongly. The constant table is now packed and the casts
+under ``~`` are parenthesized, inside the define, as the 150 MHz tag mask was
+rewritten. Both grades' synthesized netlists stay byte for byte as they were
+(sha256 4c87a4a2... and 58d26b59...), the grade's bench and FFT unit test
+logs are unchanged, and the register check passes on both grade revisions
+with no ``[[retimed]]`` listing (rtl 7 of 7; coverage and mutants pass as
+before, 28 of 30 and 19 of 20).
+
 Flow against sign-off by class (``scripts/timing_classes.py``), functional
 mode, the flow's routed timing of grade-route-7 beside the sign-off's:
 

@@ -24,14 +24,6 @@ output_ns = [0.0, 2.857]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The register check reads 200 next states in FFT stage 2 (its operand and tag registers and
-# its butterfly's valid line) as different from the RTL's when it starts both from matching
-# random states, which the reset never reaches; the equivalence check proves the grade's
-# routed netlist equal to the RTL with the define from reset (make equiv-routed GRADE=175).
-[[retimed]]
-registers = ["g_lane*.u_lane.u_fft.u_stage2.*"]
-reason = "synthesis of the grade leans there on states that the reset never reaches; the routed netlist is proved equal to the RTL"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
