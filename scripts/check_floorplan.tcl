@@ -422,16 +422,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [expr {$first_stage ? ", ends on a synchronizer's first stage" : ""}]]
   dict lappend chain_clocks [join $clocks ,] $chain
 }
+# A spare flop with its clock, scan enable and scan input on tie-low cells is tied, not
+# unchained.
+proc tied_low {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tie_low_cell} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unchained 0
+set tied 0
 dict for {inst used} $scan_flops {
-  if {!$used} {
+  if {!$used && [string match ${spare_prefix}* [$inst getName]] && [tied_low $inst CLK] && \
+      [tied_low $inst $scan_enable_pin] && [tied_low $inst $scan_data_pin]} {
+    incr tied
+  } elseif {!$used} {
     if {$unchained < 5} {
       puts "  [plain_name $inst] is on no chain"
     }
     incr unchained
   }
 }
-verdict [expr {$unchained == 0}] "every scan flop on a chain ($unchained off)"
+verdict [expr {$unchained == 0}] "every scan flop on a chain or a tied spare ($unchained off, $tied spares tied)"
 set clock_counts {}
 dict for {clock list} $chain_clocks {
   lappend clock_counts $clock [llength $list]
