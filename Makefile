@@ -225,10 +225,12 @@ signoff-grade: gds eco-gds
 # CONTINUOUS INTEGRATION
 # The 150 MHz grade to GDS with its ECO, and beside it, on cores of its own, the 175 MHz grade's
 # function checks, the ECO's RTL and blanking runs on it, and its flow through placement with the
-# placed checks and the early sign-off. Each grade's targets run in order.
-CI_150 := function eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
+# placed checks and the early sign-off, then the 150 MHz grade's function checks. Each half's
+# targets run in order.
+CI_150 := eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
 	scan-shift-fails x-check x-check-fails early gds check-route equiv-routed eco-bench eco \
-	eco-check-route eco-equiv-routed eco-gds eco-scan-shift check-masks
+	eco-check-route eco-gds
+CI_150_LAST := eco-equiv-routed eco-scan-shift check-masks
 CI_175 := function eco-function place check-slack check-floorplan early eco-bench
 CI_175_CPUS ?= 8-14
 
@@ -237,12 +239,16 @@ CI_175_CPUS ?= 8-14
 ci:
 	$(MAKE) -j 2 ci-150 ci-175
 
-# The mask comparison comes last, when the 175 MHz grade's cores are free.
+# The ECO's last checks run side by side at the end, the mask comparison on the 175 MHz grade's
+# cores, which are free by then.
 ci-150:
-	$(MAKE) -j 1 GRADE=150 MASK_CPUS=$(CI_175_CPUS) MASK_THREADS=6 $(CI_150)
+	$(MAKE) -j 1 GRADE=150 $(CI_150)
+	$(MAKE) -j 3 GRADE=150 MASK_CPUS=$(CI_175_CPUS) MASK_THREADS=4 $(CI_150_LAST)
 
+# The 150 MHz grade's function checks follow the 175 MHz half, which ends well before the other.
 ci-175:
 	$(MAKE) -j 1 GRADE=175 LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_175)
+	$(MAKE) -j 1 GRADE=150 function
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
@@ -330,7 +336,7 @@ $(LAYOUT_DIR)/power.toml: $(LAYOUT_DIR)/finish.stamp scripts/power_sources.py | 
 # CLOCK CHECK
 # Skew, insertion delay, leaf sizes and the macro lead at both corners, from the final DEF.
 check_clock = CHECK_DEF=$(1) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
+	FLOW_SDC=$(FLOW_SDC) SDC_PREFIX=$(SDC_PREFIX) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
 
 check-clock: $(LAYOUT_DIR)/final.odb
 	$(call check_clock,$(LAYOUT_DIR)/final.def)
@@ -418,7 +424,7 @@ eco-gds: $(ECO_LAYOUT_DIR)/vdu.gds $(ECO_LAYOUT_DIR)/power.toml
 # layer by layer.
 eco-check-clock: $(ECO_LAYOUT_DIR)/final.odb
 	ECO_APPLIED=1 CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
-	  LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FLOW_SDC) SDC_PREFIX=$(SDC_PREFIX) $(OPENROAD) -no_init -exit scripts/check_clock.tcl
 
 eco-scan-shift: $(ECO_LAYOUT_DIR)/final.odb
 	$(MAKE) scan-shift PLACED_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_DIR=$(ECO_DIR)/scan
