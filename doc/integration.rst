@@ -234,15 +234,18 @@ What the SoC must still check
 Differences between the revisions
 ---------------------------------
 
-The ECO revision is the base with 100 cells added by the ECO stage and none
-moved, so both share the outline, the pins and their order, the supply
-straps, the macros and the clock tree. Software tells them apart by
+From release 2.1 the ECO revision is its base with 96 of the base's spare
+cells wired in by a change of metal and vias alone, so both share every base
+layer, the outline, the pins and their order, the supply straps, TopVia1,
+TopMetal1, the macros and the clock tree, which gains only the 34 spare
+flops. The ECO needs new masks of Via1 to Via4 and Metal2 to Metal5 only.
+In releases 1.0 to 2.0 the ECO stage added 100 cells and moved none. Software tells them apart by
 VERSION's revision field (0x01 and 0x02, *VDU interface*). At the ports:
 
 - CHANNEL_BLANK at 0x0014 exists only in the ECO revision. The base reads 0
   there and ignores writes.
 - ``cfg_wdata[11:2]`` are read by the ECO revision and have input buffers
-  there. In the base they are unloaded ports, so their timing arcs appear
+  (spare cells) there. In the base they are unloaded ports, so their timing arcs appear
   only in the ECO's models.
 
 An integrator who built the top on the base views swaps in the ECO's views

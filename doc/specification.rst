@@ -813,7 +813,9 @@ the routed base database, which is proved equivalent to the patched RTL with
 ``scan_en`` held at 0 and signed off against the same targets with a sign-off
 configuration of its own. Macros, pins, power grid and clock tree are frozen.
 The ECO may add or move at most 250 cells, and its flops must join existing
-clock leaves and scan chains.
+clock leaves and scan chains. From release 2.1 the script changes only metal
+and vias: it adds and moves no cell, and wires the change onto the base's
+spare cells (section Spare cells), of which it may use at most 250.
 
 Function and register
 ---------------------
@@ -897,43 +899,50 @@ routed base), while ``tag_c_select`` itself has more than 5 ns. The mask does
 not change while a slot's selects pass ``tag_b``, so both places give the same
 stream.
 
-Added cells
+Spares used
 -----------
 
-The ECO stage adds these cells (eco-1) and moves, resizes or removes none of
-the base's. Cells moved to make room would count against the same limit of
-250.
+The ECO stage wires the change onto these spares and adds, moves, resizes
+or removes no cell. Its flops without a reset keep their own high ties, so
+the four tie cells that the placement ECO of releases 1.0 to 2.0 added are
+not needed.
 
-===================================================  =====
-kind                                                 cells
-===================================================  =====
-scan flops of ``hold_wdata``, field, ``slot_blank``  34
-input buffers of ``cfg_wdata[11:2]``                 10
-tie cells for flops without a reset                  4
-address decode, enables and ``hold_we`` buffer       14
-field hold muxes                                     12
-read-back ``a21o`` and revision gates                14
-select gates ahead of ``tag_c_select``               12
-**total**                                            100
-===================================================  =====
+===================================================  ======  ======
+spares                                               kind    count
+===================================================  ======  ======
+flops of ``hold_wdata``, field, ``slot_blank``       flop    34
+input buffers of ``cfg_wdata[11:2]``                 buffer  10
+address decode and ``hold_we`` buffer                mixed   10
+field hold muxes                                     mux2    12
+read-back gates and the revision's two               a21o,   14
+                                                     nor2b,
+                                                     or2
+select gates ahead of ``tag_c_select``               nor2b   12
+enables of the field's write and read                and2,   4
+                                                     nor2b
+**total**                                                    96
+===================================================  ======  ======
 
 Clock leaves
 ------------
 
 The layout keeps free slots for these flops on the leaves below their clock
-gates, with a limit of eight sinks per leaf. The counts below are those of the
-routed base (route-3, release 1.1) and of the ECO's layout (eco-2).
+gates, with a limit of eight sinks per leaf, and spare flops near them. The
+counts below are those of the 150 MHz routed base with spares (spare-route-1)
+and of its ECO (spare-eco-1).
 
 =====================  =====  ===========  ================================  =====  ==========  =========
 flops                  count  clock        clock gate                        sinks  free, base  free, ECO
 =====================  =====  ===========  ================================  =====  ==========  =========
 ``hold_wdata[11:2]``   10     ``cfg_clk``  ``u_cfg_port.u_hold_gate``        19     13          3
-``blank_mask[11:0]``   12     ``clk``      ``u_regs.u_rdata_gate``           32     24          12
+``blank_mask[11:0]``   12     ``clk``      ``u_regs.u_rdata_gate``           32     32          20
 ``slot_blank[11:0]``   12     ``clk``      ``u_read_sequencer.u_info_gate``  20     20          8
 =====================  =====  ===========  ================================  =====  ==========  =========
 
-The sequencer's leaves have no slot to spare, so the ECO takes for each flop
-the nearest leaf that still has a free slot.
+The ECO takes for each flop the nearest leaf that still has a free slot. The
+clock check also counts the free spare flops within 150 um of each gate's
+leaf registers: 15, 18 and 27 in spare-route-1, against 10, 12 and 12
+needed.
 
 Layout patch
 ------------
@@ -995,13 +1004,12 @@ new lengths unchanged.
 Timing room
 -----------
 
-The ECO adds these paths, and the routed base keeps room for them. The
-routed clock check of route-3 reads, at the slow corner in functional mode on
-the extraction scaled as the sign-off's, +5.603 ns of setup slack at
-``tag_c_select`` (where the select gate goes), +2.224 ns at ``rdata_hold``
-(the read-back) and +5.495 ns at ``nd_code`` (loaded like the field), against
-the 1.0 ns it requires. On eco-1 the ECO took 0.99 ns of the read-back's
-slack on the sign-off (decode of 0x0014 and the ``a21o``), so the base's power
-recovery leaves the cones into these registers as they are. The ECO's
-sign-off passes setup and hold in both modes. Filling the leaves below the
-three gates moved their mean insertion delay by less than 0.02 ns.
+A metal-only change cannot resize, so the routed base keeps room at the
+change's endpoints (``rdata_hold[11:0]``, ``tag_c_select`` and ``nd_code``):
+1.8 ns of setup slack at the slow corner at 150 MHz and 1.1 ns at 175 MHz,
+on the extraction scaled as the sign-off's. These are what a trial
+metal-only ECO on each grade's spare base took there (1.75 and 1.06 ns). At
+150 MHz the binding path is the new one from ``hold_addr`` through the spare
+decode, which runs under the crossing's maximum delay of one ``clk`` period.
+The routed repair keeps the room, and the clock check reads it on the routed
+base. The runs are in the record *Spare cells and the metal-only ECO, 2.1*.

@@ -50,3 +50,10 @@ grade-eco-1,488620e on grade-route-7,GDS,+0.049,0.000,+0.074,,0,2154898,"signoff
 grade-ci-1,0baf324,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 29 min 25 s with a sign-off run beside it; 150 MHz netlist and base DEF equal release 1.2's, ECO DEF not (fixed after)"
 grade-ci-2,488620e,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 26 min 25 s with a sign-off run beside it; 150 MHz netlist, base DEF and ECO DEF equal release 1.2's byte for byte"
 release-2.0,3bde5c2,GDS,+0.050,0.000,+0.077,0,0,2151984,"grade-route-7 and the grade's ECO rebuilt byte for byte from a clean clone, beside release 1.2's 150 MHz layouts (also byte for byte): make signoff whole passes for vdu-base, vdu-eco, vdu175-base and vdu175-eco with all own checks and the views checks (2 h 14 min); signoff --release PASS for all four"
+spare-route-1,0335d3a (layout unchanged through 4991524),GDS,+0.451,0.000,+0.057,0,0,2087460,"150 MHz base with 1,012 spares (17,184 um2, 0.88%); signoff vdu-base --record: SIGNOFF PASS, 31 checks; 151.58 mW; global route 3,104 tracks over the adjusted capacity in 2,042 gcells, all with free tracks"
+spare-eco-1,0335d3a,GDS,+0.449,0.000,+0.057,0,0,2087460,"metal-only ECO: 96 spares used, 0 cells added, moved, resized or removed; 274 nets rerouted by the stage, 277 by the sign-off; masks changed Via1-Via4 and Metal2-Metal5; signoff vdu-eco --record: SIGNOFF PASS, 31 checks; read-back took 1.747 ns (+1.402 ns left)"
+grade-spare-route-1,0335d3a,GDS,+0.093,0.000,+0.063,0,0,,"175 MHz base with spares, ECO room 1.0 ns on rdata_hold[31:0] (2 cells sized); signoff vdu175-base: SIGNOFF PASS, 31 checks; 184.82 mW, cell area 2.1704e6 um2 as the sign-off rounds it"
+grade-spare-eco-1,0335d3a on grade-spare-route-1,GDS,,,,,0,,"trial metal-only ECO: 96 spares, 0 cells added or moved, 272 nets rerouted; flow's extraction scaled as the sign-off's: read-back +0.889 ns new path, +1.082 ns through the base path (base +1.949 ns), so 1.06 ns taken"
+spare-ci-1,4991524,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 22 min 27 s with a sign-off run beside it; its 150 MHz netlist, base DEF and metal-only ECO DEF equal spare-route-1 and spare-eco-1 byte for byte; mask comparison passes"
+grade-spare-route-2,4c7c452 (layout unchanged through 4991524),GDS,+0.093,0.000,+0.063,0,0,2170338,"175 MHz base with spares; routed repair none; signoff vdu175-base --record: SIGNOFF PASS, 31 checks, register check without [[retimed]]; 184.82 mW (margin 1.18 mW); read-back room 1.621 ns"
+grade-spare-eco-2,4c7c452 (unchanged through 4991524),GDS,+0.093,0.000,+0.062,0,0,2170338,"metal-only ECO: 96 spares used, 0 cells added or moved, 272 nets rerouted by the stage, 277 by the sign-off; masks Via1-Via4 and Metal2-Metal5; signoff vdu175-eco --record: SIGNOFF PASS, 31 checks (first run failed rtl on a stale patched RTL copy); 184.85 mW; read-back +0.893 ns"

@@ -12,7 +12,13 @@ The block comes in two revisions built from this one repository. The base
 revision (VERSION revision 0x01) is the design as frozen. The ECO revision
 (0x02) adds receive-channel blanking: CHANNEL_BLANK at 0x0014 forces I and Q
 of each marked virtual channel to zero at the merged read stream. Its RTL is a
-patch in `eco/`, and its layout is a scripted ECO stage on the routed base.
+patch in `eco/`. From release 2.1 each base carries 1,012 spare cells, and the
+ECO revision is a change of metal and vias on the routed base: a scripted
+stage wires the change onto free spares and reroutes only the changed nets,
+so both revisions share every base layer, fill included, and the ECO changes
+the masks of Via1 to Via4 and Metal2 to Metal5 alone. Releases 1.0 to 2.0
+placed new cells for the ECO; the flow no longer has that stage, and those
+releases build it from their own commits.
 
 A speed grade, VDU-175, runs the main clock at 175 MHz (5.714 ns) for a
 derivative SoC and takes the same slot: release 1.2's ports, pins, pin order
@@ -23,27 +29,33 @@ as release 2.0.
 
 ![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
 
-![Placed cells of the routed base coloured by unit, macros outlined, placement fences in grey](doc/vdu_units.png)
+![Placed cells of the routed base coloured by unit, spare cells in red, macros outlined, placement fences in grey](doc/vdu_units.png)
 
-![Global-route congestion of the routed base: usage of each gcell on Metal2 to Metal5](doc/vdu_congestion.png)
+![Gcell usage of the flow's global route of the routed base on Metal2 to Metal5, the fuller direction of each gcell](doc/vdu_congestion.png)
 
-![Routed base of the 175 MHz grade (grade-route-7): the same floorplan and pins as the 150 MHz base](doc/vdu175_routed.png)
+![Routed base of the 175 MHz grade: the same floorplan and pins as the 150 MHz base](doc/vdu175_routed.png)
 
-The first three pictures are the routed base of run route-3, the layout of
-release 1.1, drawn by `make picture`; the fourth is the 175 MHz grade's
-routed base of run grade-route-7 (commit c07d9ec), drawn by the same script
-(`make picture GRADE=175` draws all three of the grade). The first shows the wires on Metal2 to
-Metal4. The second colours each placed cell by its unit (a cell without a
-register name takes the unit of most of its neighbours) with the SRAMs
-outlined and the placement fences in grey. Cells fill the fences to these
-shares of their free area: header queue strips 53.6% (north) and 53.9%
-(south), fold selector and egress 49.4%, channels 43.5 to 47.1%, ingress
-46.4%, mouth (read sequencer and register file) 25.8%, register port 33.5%,
-and the lanes, outside any fence, 65.9%, for 59.0% of the core. The third
-is the routing usage of each gcell after a global route of the placed and
-clock-tree layout with the flow's layer adjustments and five extra router
-passes (total overflow 5,369 tracks, 2,458 of them on Metal5). The macros
-show as closed gcells.
+![Placed cells of the 175 MHz grade's routed base coloured by unit, spare cells in red](doc/vdu175_units.png)
+
+The first three pictures are the 150 MHz routed base with spares, run
+spare-route-1 (commit 4991524), drawn by `make picture`; the last two are
+the 175 MHz grade's routed base with spares, run grade-spare-route-2 (the
+same commit), drawn by `make picture GRADE=175`. The first shows the wires
+on Metal2 to Metal4. The second colours each placed cell by its unit (a cell
+without a register name takes the unit of most of its neighbours), the spare
+cells in red, with the SRAMs outlined and the placement fences in grey.
+Cells fill the fences to these shares of their free area: header queue
+strips 54.0% (north) and 53.6% (south), fold selector and egress 49.5%,
+channels 43.5 to 45.9%, ingress 43.9%, mouth (read sequencer and register
+file) 28.5%, register port 41.7%, and the lanes, outside any fence, 66.2%,
+for 59.3% of the core. The third is the gcell usage of the flow's own global
+route, whose guides the detailed route followed, read from the global route
+stage's database. Each gcell shows the fuller of its two directions. Usage
+counts the tracks that the layer adjustments and obstructions take, so an
+empty gcell already reads about 40% and the macros show as closed gcells.
+The route ended 2,042 gcells over the adjusted capacity by 3,104 tracks
+(846 on Metal2, 1,601 on Metal3, 53 on Metal4, 604 on Metal5), all with free
+tracks left; the detailed route then left no marker.
 
 ## Releases
 
@@ -53,6 +65,13 @@ show as closed gcells.
 | 1.1 | b3dbaf6 | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | power and area recovery in the flow; RTL, ports, pins and outline as 1.0 |
 | 1.2 | ff934fa | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | the layouts of 1.1 unchanged; the flow's routed timing and the views' SPEF extracted and timed as the sign-off does, views checked against the sign-off, placed check by mode, pictures by unit and of congestion |
 | 2.0 | 3bde5c2 | 175 MHz (VDU-175) | SIGNOFF PASS (`vdu175-base`) | SIGNOFF PASS (`vdu175-eco`) | the speed grade, behind the define `VDU_175`, with release 1.2's ports, pins, pin order and outline; the same commit builds and passes release 1.2's `vdu-base` and `vdu-eco` (SIGNOFF PASS each), their layouts byte for byte |
+
+Release 2.1, spare cells in both grades' bases and each ECO revision as a
+change of metal and vias on its base, is built on `main` but not yet
+released: the four revisions pass the sign-off one by one on this
+checkout's layouts (section *Spare cells and the metal-only ECO* below), and
+the release's own run from a clean checkout, `make signoff` whole and the
+release bars, is still to be made.
 
 Each release was judged from a clean checkout of its commit (verdict lines
 in `runs/release.rst`, figures in `runs/signoff.csv`). Releases 1.2 and 2.0
@@ -104,7 +123,8 @@ and 1.1 run `make views VARIANT=base` and `make views VARIANT=eco` after it.
 | sign-off results | `build/signoff/vdu-base/report.json` | `build/signoff/vdu-eco/report.json` | `build/signoff/vdu175-base/report.json` | `build/signoff/vdu175-eco/report.json` | `make signoff` |
 | bench throughput, latency (four lanes) | 32.0 cycles a detection, 73 to 85 cycles | same | 32.0 cycles a detection, 73 to 85 cycles | same | `make signoff` |
 | bench at two lanes | 64.0 cycles a detection, 105 to 117 cycles | same | 64.0, 105 to 117 | same | `make ci` |
-| ECO cells | | 100 added, 0 moved | | 100 added, 0 moved | `make signoff` |
+| ECO cells (release 2.1) | 1,012 spares | 96 spares used, 0 cells added or moved | 1,012 spares | 96 spares used, 0 cells added or moved | `make signoff` |
+| masks that the ECO changes (release 2.1) | | Via1 to Via4, Metal2 to Metal5 | | Via1 to Via4, Metal2 to Metal5 | `make check-masks` |
 
 ## Targets and results
 
@@ -152,9 +172,12 @@ Closed:
   the sign-off's wire capacitance. The router's own check reports 0 markers.
 - Clock skew at the slow corner 0.274 ns against the clock plan's 0.3 ns
   (release 1.1; it was open in 1.0 at 0.417 ns).
-- The blanking ECO as a stage on the routed base: 100 cells added, none moved,
-  resized or removed, all 34 new flops on clock leaves that the base kept free
-  and in existing scan chains.
+- The blanking ECO as a change of metal and vias on the routed base with
+  spares (release 2.1, both grades): 96 spares used, no cell added, moved,
+  resized or removed, all 34 flops on clock leaves that the base kept free
+  and in existing scan chains; only Via1 to Via4 and Metal2 to Metal5
+  change, which the sign-off's frozen check (base layers, TopVia1,
+  TopMetal1) and our mask comparison of the two GDS both show.
 - Equivalence of both routed netlists with their RTL, scan shift through all
   sixteen chains and no unknown control output after reset, on both revisions.
 - Hand-off views of both revisions (`make views VARIANT=base|eco`), each read
@@ -170,8 +193,22 @@ Closed:
 - Release 2.0 (commit 3bde5c2): the 175 MHz grade VDU-175 in both revisions
   beside release 1.2's two, all four signed off from one clean checkout
   (`make signoff` whole and the release bar of each).
+- The grade's register check passes with no `[[retimed]]` listing: its
+  twiddle RTL is now read alike by every reader of the sign-off, and both
+  synthesized netlists are unchanged byte for byte (`runs/speed_grade.rst`).
+- The congestion picture is drawn from the flow's own global route, the one
+  whose guides the detailed route followed.
 
 Open:
+
+- Release 2.1 itself: `make signoff` whole and the release bars from a clean
+  checkout of the release commit are not yet run; the four revisions were
+  signed off one by one on the layouts of this checkout, which `make`
+  rebuilds from the committed files.
+- The spare stage takes the free spare nearest each cell, so 14 of the
+  150 MHz change's 96 cells came from grid clusters next to the zones; the
+  read-back took 1.75 ns of its room at 150 MHz (binding on the new path from
+  `hold_addr` through the spare decode) and 1.06 ns at 175 MHz in the trial.
 
 - The grade's mutant survivor in the stage-2 twiddle table
   (`vdu_fft_twiddle16.sv:81`) is shown to change no output by an exhaustive
@@ -182,6 +219,46 @@ Open:
 - The blanking runs are not part of the sign-off's bench, whose build they
   would slow by about 45 minutes; the sign-off's coverage and mutants of the
   ECO revision rest on the base runs.
+
+## Spare cells and the metal-only ECO
+
+Both grades' bases carry 1,012 spare cells (specification, section *Spare
+cells*): clusters of 16 kinds on a 240 um grid over the standard-cell area,
+thinner along the header queue strips and none in the macro field, with
+denser zones at the register port's front end, the channels' east mouths and
+the fold selector, each sized from the blanking change with half again, and
+strong buffers under the unread input pins. They take 17,184 um2 (0.88% of
+the 150 MHz grade's cell area at placement), sit fixed from the stage after
+global placement, have every input tied by the flow's tie step at eight pins
+a tie and their outputs open, and are named `spare_*`, which is how the scan
+check, the floorplan check and the clock check tell them from the design's
+cells. The ECO revision takes 96 of them and adds, moves, resizes or removes
+no cell; only the nets that it changes are routed again. The runs are in
+`runs/spares.rst`.
+
+| figure | 150 MHz base | 150 MHz ECO | 175 MHz base | 175 MHz ECO |
+|---|---|---|---|---|
+| run | spare-route-1 | spare-eco-1 | grade-spare-route-2 | grade-spare-eco-2 |
+| sign-off (`--record`) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| setup at the slow corner / hold at the fast corner | +0.451 / +0.057 ns | +0.449 / +0.057 ns | +0.093 / +0.063 ns | +0.093 / +0.062 ns |
+| power on the workload (goal 163 / 186 mW) | 151.58 mW | 151.60 mW | 184.82 mW | 184.85 mW |
+| cell area (goal 2,110,000 / 2,200,000 um2) | 2,087,460 um2 | 2,087,460 um2 | 2,170,338 um2 | 2,170,338 um2 |
+| release 2.0 beside it: setup, power, cell area | +0.260 ns, 151.97 mW, 2,078,274 um2 | +0.260 ns, 151.99 mW, 2,081,188 um2 | +0.050 ns, 185.44 mW, 2,151,984 um2 | +0.049 ns, 185.45 mW, 2,154,898 um2 |
+| spares used (at most 250), cells added or moved | | 96, 0 | | 96, 0 |
+| nets rerouted: sign-off's count, stage's | | 277, 274 | | 277, 272 |
+| masks changed (mask comparison of the two GDS) | | Via1 to Via4, Metal2 to Metal5 | | Via1 to Via4, Metal2 to Metal5 |
+| read-back room at `rdata_hold[11:0]` (setup at the slow corner; room kept 1.8 / 1.1 ns) | +3.149 ns | +1.402 ns | +1.621 ns | +0.893 ns |
+| ports, pins, pin order, outline | release 1.2's (frozen check) | same, and every base layer, TopVia1 and TopMetal1 (frozen check) | release 1.2's (frozen check) | same as the 150 MHz ECO |
+
+The grade's setup margin after the spares is +0.093 ns (+0.050 ns in release
+2.0) and its power margin 1.18 mW (0.56 mW). Both ECO revisions pass our own
+checks as well: the clock leaves within eight sinks, no router marker, scan
+shift through all sixteen chains (63 spare flops tied, 34 in chains), no
+unknown control output after reset, the routed netlist proved equal to the
+patched RTL with `scan_en` at 0, and the mask comparison; the six blanking
+runs pass on the patched RTL of both grades. These figures come from the
+layouts that commit 4991524 builds (`make`, and `make ... GRADE=175`), which
+a clean clone rebuilt byte for byte for the 150 MHz grade in `make ci`.
 
 ## Speed grade VDU-175
 
@@ -230,9 +307,10 @@ checkout of commit 3bde5c2 rebuilt the grade's base layout byte for byte
 `signoff run signoff/vdu175.toml --record` on this layout gives SIGNOFF
 PASS for `vdu175-base` (31 checks; its figures are in `runs/signoff.csv`).
 Its first run failed the register check on 200 next states in FFT stage 2,
-reached only from states that the reset never reaches; the routed netlist is
-proved equal to the RTL from reset, and `signoff/vdu175.toml` lists the
-stage under `[[retimed]]` (`runs/speed_grade.rst`). The base's views pass
+and release 2.0 listed the stage under `[[retimed]]`. For release 2.1 the
+cause was found in the check's reading of the grade's twiddle RTL, not in
+synthesis; the RTL is rewritten inside the define, the netlists are
+unchanged, and the listing is gone (`runs/speed_grade.rst`). The base's views pass
 `make check-views GRADE=175 VARIANT=base` (every port group within 0.000 ns
 flat and 0.005 ns as a model of the sign-off's figures), and the failing
 copies of `check-views-fails` and `check-views-timing-fails` fail as they
@@ -251,23 +329,28 @@ with the same files as the 150 MHz grade's.
 
 The test command is `make ci`. It runs two halves side by side, each on
 cores of its own. The 150 MHz half runs the sign-off's function checks on the
-RTL of both revisions, the model's self-test, the FFT unit test, the testbench
-at two lanes, the documents, the flow through placement with the placed-slack,
+ECO revision's RTL, the documents, the flow through placement with the placed-slack,
 floorplan, scan shift and reset checks, the early sign-off of the placed
 design, the flow on to the GDS with the router and routed-slack checks, the
 equivalence check of the routed netlist, and then the ECO revision's blanking
-runs, ECO stage, router check and equivalence check. The 175 MHz half runs
+runs, the metal-only ECO stage on the base's spares, its router check,
+equivalence check, GDS and scan check, and the comparison of its GDS with
+the base's layer by layer. The 175 MHz half runs
 the sign-off's bench on the grade's RTL at 5.714 ns for both revisions, the
 FFT unit test and the testbench at two lanes with the define, the grade's
 flow through placement with the placed-slack and floorplan checks, its early
-sign-off, and the blanking runs on the grade. `make signoff` rebuilds both
+sign-off, and the blanking runs on the grade, and then the 150 MHz grade's
+function checks on the base RTL (the sign-off's bench, coverage and mutants),
+the model's self-test, the FFT unit test and the testbench at two lanes. `make signoff` rebuilds both
 revisions of each grade to GDS, runs the whole sign-off on each and then our
 own clock, routing, scan and reset checks, and builds and checks the views of
-both revisions; `make signoff-grade GRADE=175` does the 175 MHz grade alone.
+both revisions; its ECO checks include the mask comparison and its failing
+copy with one cell moved. `make signoff-grade GRADE=175` does the 175 MHz
+grade alone.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
-`make eco-checks`, `make views VARIANT=base|eco`, `make check-views`,
+`make eco-checks`, `make check-masks`, `make views VARIANT=base|eco`, `make check-views`,
 `make picture`, `make early`, `make check-floorplan`, `make check-clock`,
 `make equiv`. Each takes `GRADE=175` for the 175 MHz grade. Results go to
 `build/`, and the grade's to `build/vdu175/`.
