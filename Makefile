@@ -550,11 +550,14 @@ check-views-timing-fails: $(VIEWS)
 	@grep -q "^FAIL flat slow: clock insertion" $(VIEWS_OLD_DIR)/check.log
 	@echo "the views' timing check failed on the old extraction, as it must"
 
-# A copy without the LEF pin det_valid, without the fast model's arcs of res_valid and with a
-# port in the shift SDC renamed must fail.
+# A copy without the LEF pin det_valid, without the fast model's arcs of res_valid, with a
+# port in the shift SDC renamed and with a spare flop renamed out of the spares must fail.
 check-views-fails: $(VIEWS)
 	rm -rf $(VIEWS_BROKEN_DIR)
 	python3 scripts/check_views.py broken $(VIEWS_DIR) $(VIEWS_BROKEN_DIR)
+	rm $(VIEWS_BROKEN_DIR)/vdu.v
+	sed 's/^\( *sg13g2_sdfrbpq_1 \)spare_fold0_flop0 /\1fold0_flop0 /' $(VIEWS_DIR)/vdu.v > $(VIEWS_BROKEN_DIR)/vdu.v
+	grep -q "^ *sg13g2_sdfrbpq_1 fold0_flop0 " $(VIEWS_BROKEN_DIR)/vdu.v
 	@if $(call check_views,$(VIEWS_BROKEN_DIR)) > $(VIEWS_BROKEN_DIR)/check.log 2>&1; then \
 	  echo "the views check passed views without a pin and an arc"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_BROKEN_DIR)/check.log
@@ -564,4 +567,6 @@ check-views-fails: $(VIEWS)
 	  echo "the SDC check passed a shift SDC with an unknown port"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_BROKEN_DIR)/check_shift.log
 	@grep -q "^FAIL shift: vdu_shift.sdc reads without a message: .*det_first_x" $(VIEWS_BROKEN_DIR)/check_shift.log
-	@echo "the views check failed on the missing pin and arc and on the unknown port, as it must"
+	@grep -q "^FAIL shift: unclocked register pins: 96 tied spare flop clocks, and fold0_flop0/CLK" \
+	  $(VIEWS_BROKEN_DIR)/check_shift.log
+	@echo "the views check failed on the missing pin and arc, the unknown port and the unclocked flop, as it must"

@@ -59,8 +59,44 @@ foreach clock {clk cfg_clk} {
   }
 }
 
+# Spare flops have their clocks tied low, so the timer lists them as unclocked. That list may
+# hold only spare flops' clock pins on tie-low cells; every other message fails.
+proc tied_low {pin} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq $::tie_low_cell} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set text [printed {check_setup -verbose}]
-verdict [expr {$text eq ""}] "check_setup is clean[expr {$text eq "" ? "" : ": [string range $text 0 400]"}]"
+set other {}
+set spare_clocks 0
+set stray_clocks {}
+set in_unclocked 0
+foreach line [split $text \n] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set in_unclocked 1
+  } elseif {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match ${spare_prefix}*/CLK $pin] && [tied_low $pin]} {
+      incr spare_clocks
+    } else {
+      lappend stray_clocks $pin
+    }
+  } else {
+    set in_unclocked 0
+    lappend other $line
+  }
+}
+set other [string trim [join $other \n]]
+verdict [expr {[llength $stray_clocks] == 0}] \
+  "unclocked register pins: $spare_clocks tied spare flop clocks[expr {[llength $stray_clocks] ? ", and [join [lrange $stray_clocks 0 4] {, }]" : ""}]"
+verdict [expr {$other eq ""}] "check_setup is clean[expr {$other eq "" ? "" : ": [string range $other 0 400]"}]"
 
 puts "$failures failures"
 if {$failures} {
