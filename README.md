@@ -205,6 +205,11 @@ Open:
   checkout of the release commit are not yet run; the four revisions were
   signed off one by one on the layouts of this checkout, which `make`
   rebuilds from the committed files.
+- Hand-off views of the release 2.1 layouts: the 150 MHz base's views are
+  built and pass `make check-views` and `make check-views-fails` (the spare
+  flops' tied clocks are the only unclocked register pins); the views of the
+  other three revisions are not yet built. `make check-masks-fails` ran on
+  the 150 MHz base only.
 - The spare stage takes the free spare nearest each cell, so 14 of the
   150 MHz change's 96 cells came from grid clusters next to the zones; the
   read-back took 1.75 ns of its room at 150 MHz (binding on the new path from
