@@ -313,3 +313,17 @@ reads 1.621 ns at ``rdata_hold[11:0]``, 4.751 ns at ``tag_c_select`` and
 check fails on the grade's base, as it must (``FAIL setup slack at
 u_regs.rdata_hold[11:0]/D: 1.621 ns over 12 pins (at least 1.80)``, seen
 once when the check ran without the grade's constraints prefix).
+
+Views and what was not run
+==========================
+
+The 150 MHz base's hand-off views were built from spare-route-1 and pass
+``make check-views``: the timer lists the 97 spare flops' clock pins as
+unclocked, and the check accepts exactly those, on tie-low cells, and fails
+on any other (``make check-views-fails`` renames one spare flop out of the
+spares and reads ``FAIL shift: unclocked register pins: 96 tied spare flop
+clocks, and fold0_flop0/CLK``). The views of spare-eco-1, grade-spare-route-2
+and grade-spare-eco-2 were not built in these runs, and the mask comparison's
+failing copy ran on the 150 MHz base only. Release 2.1's own run from a
+clean checkout, ``make signoff`` whole and the release bars, is still to be
+made.
