@@ -322,7 +322,9 @@ The 150 MHz base's hand-off views were built from spare-route-1 and pass
 unclocked, and the check accepts exactly those, on tie-low cells, and fails
 on any other (``make check-views-fails`` renames one spare flop out of the
 spares and reads ``FAIL shift: unclocked register pins: 96 tied spare flop
-clocks, and fold0_flop0/CLK``). The views of spare-eco-1, grade-spare-route-2
+clocks, and fold0_flop0/CLK``), and ``make check-views-timing-fails``
+fails on the slow views extracted as release 1.1 did, as it must. The views
+of spare-eco-1, grade-spare-route-2
 and grade-spare-eco-2 were not built in these runs, and the mask comparison's
 failing copy ran on the 150 MHz base only. Release 2.1's own run from a
 clean checkout, ``make signoff`` whole and the release bars, is still to be

@@ -206,7 +206,8 @@ Open:
   signed off one by one on the layouts of this checkout, which `make`
   rebuilds from the committed files.
 - Hand-off views of the release 2.1 layouts: the 150 MHz base's views are
-  built and pass `make check-views` and `make check-views-fails` (the spare
+  built and pass `make check-views`, `make check-views-fails` and
+  `make check-views-timing-fails` (the spare
   flops' tied clocks are the only unclocked register pins); the views of the
   other three revisions are not yet built. `make check-masks-fails` ran on
   the 150 MHz base only.
