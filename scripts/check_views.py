@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import collections
 import hashlib
 import os
 import re
@@ -199,7 +200,7 @@ def read_netlist(path):
     ports = {}
     nets = set()
     cells = {}
-    used = set()
+    used = collections.Counter()
     for statement in body.split(";"):
         words = statement.split()
         if not words:
@@ -222,7 +223,7 @@ def read_netlist(path):
             connections = statement.split("(", 1)[1] if "(" in statement else ""
             connections = re.sub(r"\.\s*[A-Za-z_]\w*\s*\(", " ", connections)
             for token in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", connections):
-                used.add(token.lstrip("\\"))
+                used[token.lstrip("\\")] += 1
     return ports, nets, cells, used
 
 
@@ -449,10 +450,12 @@ def check_spef(corner, path, ports, nets, used):
                 section = None
     verdict(design == TOP, f"spef {corner}: design {design}")
     # An input that no cell reads has no wire, and the extraction leaves its net out.
+    # So has a net with one pin, such as a tie cell's output whose loads a metal-only ECO took.
     unread = {name for name, kind in ports.items() if kind == "input" and name not in used}
-    missing = nets - covered - unread
+    lone = {name for name in nets if name not in ports and used[name] == 1}
+    missing = nets - covered - unread - lone
     verdict(not missing, f"spef {corner}: {len(covered)} nets cover the netlist's {len(nets)}, "
-            f"less {len(unread & (nets - covered))} unread inputs"
+            f"less {len(unread & (nets - covered))} unread inputs and {len(lone & (nets - covered))} nets of one pin"
             + (f"; missing {listed(missing)}" if missing else ""))
     wrong = [name for name, kind in ports.items() if spef_ports.get(name) != {"input": "I", "output": "O"}[kind]]
     verdict(not wrong, f"spef {corner}: {len(spef_ports)} ports with the netlist's directions"
