@@ -317,15 +317,33 @@ once when the check ran without the grade's constraints prefix).
 Views and what was not run
 ==========================
 
-The 150 MHz base's hand-off views were built from spare-route-1 and pass
-``make check-views``: the timer lists the 97 spare flops' clock pins as
-unclocked, and the check accepts exactly those, on tie-low cells, and fails
+The hand-off views of all four revisions were built from these layouts.
+The timer lists the 97 spare flops' clock pins as unclocked (63 in an ECO),
+and ``make check-views`` accepts exactly those, on tie-low cells, and fails
 on any other (``make check-views-fails`` renames one spare flop out of the
 spares and reads ``FAIL shift: unclocked register pins: 96 tied spare flop
-clocks, and fold0_flop0/CLK``), and ``make check-views-timing-fails``
-fails on the slow views extracted as release 1.1 did, as it must. The views
-of spare-eco-1, grade-spare-route-2
-and grade-spare-eco-2 were not built in these runs, and the mask comparison's
-failing copy ran on the 150 MHz base only. Release 2.1's own run from a
-clean checkout, ``make signoff`` whole and the release bars, is still to be
-made.
+clocks, and fold0_flop0/CLK``). The metal-only ECO leaves tie cells whose
+loads it took with nets of one pin (15 at 150 MHz), which the extraction
+leaves out of the SPEF, and the check leaves them out of its coverage too.
+
+- 150 MHz base: ``check-views``, ``check-views-fails`` and
+  ``check-views-timing-fails`` pass.
+- 150 MHz ECO: ``check-views`` passes.
+- 175 MHz base and ECO: ``check-views`` fails two items and passes the
+  rest::
+
+      FAIL flat slow: det input setup slack 0.952 ns, sign-off 1.035 ns, -0.083 ns (within 0.005)
+      FAIL model slow: det input setup slack 0.953 ns, sign-off 1.035 ns, -0.082 ns (within 0.020)
+
+  The views time ``det_valid`` into ``u_ingress.commit_reg`` at 0.952 ns.
+  The sign-off's timing table keeps one worst path for each endpoint, and
+  in grade-spare-route-2 ``commit_reg``'s worst path is internal (from
+  ``beat_count[1]``, 0.910 ns), so the table's worst ``det`` input is
+  ``det_data[48]`` at 1.035 ns. In release 2.0 ``det_valid`` was the worst
+  path into ``commit_reg`` and the two agreed. The check compares unlike
+  figures here, so this item stays open until it reads the port paths the
+  same way on both sides.
+
+The mask comparison's failing copy ran on the 150 MHz base only. Release
+2.1's own run from a clean checkout, ``make signoff`` whole and the release
+bars, is still to be made.

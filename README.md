@@ -205,12 +205,20 @@ Open:
   checkout of the release commit are not yet run; the four revisions were
   signed off one by one on the layouts of this checkout, which `make`
   rebuilds from the committed files.
-- Hand-off views of the release 2.1 layouts: the 150 MHz base's views are
-  built and pass `make check-views`, `make check-views-fails` and
-  `make check-views-timing-fails` (the spare
-  flops' tied clocks are the only unclocked register pins); the views of the
-  other three revisions are not yet built. `make check-masks-fails` ran on
-  the 150 MHz base only.
+- Hand-off views of the release 2.1 layouts, built for all four revisions.
+  The 150 MHz base's and ECO's views pass `make check-views` (the base's also
+  `check-views-fails` and `check-views-timing-fails`); the tied spare flops'
+  clocks are the only unclocked register pins, and nets of one pin, such as
+  a tie whose loads the ECO took, have no parasitics. Both 175 MHz revisions'
+  views fail the views' timing check on one figure, det input setup at the
+  slow corner: flat 0.952 ns and as a model 0.953 ns against the sign-off's
+  1.035 ns, and pass the rest. The views time `det_valid` into
+  `u_ingress.commit_reg` at 0.952 ns. The sign-off's table keeps one worst
+  path for each endpoint, and
+  there `commit_reg`'s worst path is an internal one (from `beat_count`,
+  0.910 ns), so its port figure is `det_data` at 1.035 ns. The check compares
+  unlike figures there and is open. `make check-masks-fails` ran on the
+  150 MHz base only.
 - The spare stage takes the free spare nearest each cell, so 14 of the
   150 MHz change's 96 cells came from grid clusters next to the zones; the
   read-back took 1.75 ns of its room at 150 MHz (binding on the new path from
