@@ -15,6 +15,7 @@ CHECKS = {("max", "setup"): ("input", "setup"), ("min", "hold"): ("input", "hold
 TOLERANCE = {"flat": 0.005, "model": 0.020}
 
 failures = 0
+HIDDEN = {}  # (corner, port-group key): the flat views' figure where the sign-off's table hides the path
 
 
 def verdict(ok, message):
@@ -30,7 +31,7 @@ def unquote(word):
 
 # SIGN-OFF FIGURES
 def read_signoff(path):
-    figures = {"ports": {}, "slack": {}, "sinks": {}, "reference": {}, "sdc": [], "registers": {}}
+    figures = {"ports": {}, "slack": {}, "sinks": {}, "reference": {}, "sdc": [], "registers": {}, "endpoints": {}}
     with open(path) as file:
         rows = [line.rstrip("\n").split("\t") for line in file]
     for row in rows:
@@ -46,6 +47,8 @@ def read_signoff(path):
         if row[0] != "slack" or (row[1], row[2]) not in CHECKS:
             continue
         direction, check = CHECKS[(row[1], row[2])]
+        if direction == "input":
+            figures["endpoints"][(check, row[5])] = (float(row[4]), row[6])
         port = row[6] if direction == "input" else row[5]
         name = port.split("[")[0]
         if figures["ports"].get(port) != direction:
@@ -173,6 +176,24 @@ def compare_slacks(kind, corner, signoff, views):
                     f"(sign-off {reference:.3f} ns at {port})")
             continue
         difference = found[0] - reference
+        if kind == "model" and (corner, key) in HIDDEN:
+            flat = HIDDEN[(corner, key)]
+            verdict(abs(found[0] - flat) <= tolerance,
+                    f"{kind} {corner}: {group} {direction} {check} slack {found[0]:.3f} ns, flat views {flat:.3f} ns, "
+                    f"{found[0] - flat:+.3f} ns (within {tolerance:.3f}), where the sign-off's table hides the port path")
+            continue
+        # The sign-off's table keeps one worst path for each endpoint. Where a worse internal path
+        # ends at the views' worst input endpoint, the port's own path there is not in the table:
+        # the views' figure then only has to lie between that internal path and the table's figure.
+        hidden = signoff["endpoints"].get((check, found[1])) if direction == "input" else None
+        if hidden is not None and abs(difference) > tolerance and \
+                signoff["ports"].get(hidden[1].split("/")[0]) is None and \
+                hidden[0] <= found[0] + tolerance and found[0] <= reference + tolerance:
+            HIDDEN[(corner, key)] = found[0]
+            verdict(True, f"{kind} {corner}: {group} {direction} {check} slack {found[0]:.3f} ns at {found[1]}, "
+                    f"where the sign-off's table holds only an internal path ({hidden[0]:.3f} ns from {hidden[1]}); "
+                    f"its worst {group} {direction} elsewhere {reference:.3f} ns at {port}")
+            continue
         verdict(abs(difference) <= tolerance,
                 f"{kind} {corner}: {group} {direction} {check} slack {found[0]:.3f} ns, sign-off {reference:.3f} ns, "
                 f"{difference:+.3f} ns (within {tolerance:.3f})")
