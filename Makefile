@@ -215,7 +215,8 @@ signoff-grade: gds eco-gds
 	$(MAKE) check-slack check-clock check-clock-fails check-route scan-shift x-check \
 	  $(LAYOUT_DIR)/detail_route_shift.tsv || status=1; \
 	$(MAKE) -j 3 views VARIANT=base LAYOUT_THREADS=4 || status=1; \
-	$(MAKE) check-views check-views-fails check-views-timing-fails VARIANT=base || status=1; \
+	$(MAKE) check-views check-views-fails check-views-timing-fails $(if $(filter 175,$(GRADE)),check-views-hidden-fails) \
+	  VARIANT=base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) -j 3 views VARIANT=eco LAYOUT_THREADS=4 || status=1; \
@@ -470,7 +471,7 @@ check-masks-fails: $(LAYOUT_DIR)/vdu.gds
 # The views of one revision from its finished layout, as in 'make views VARIANT=eco'. They are
 # rebuilt when the layout, the view scripts or the constraints change, and never start the
 # layout itself.
-.PHONY: views check-views check-views-fails check-views-timing-fails
+.PHONY: views check-views check-views-fails check-views-timing-fails check-views-hidden-fails
 
 VARIANT ?= base
 VIEWS_LAYOUT_DIR_base = $(LAYOUT_DIR)
@@ -549,6 +550,31 @@ check-views-timing-fails: $(VIEWS)
 	@grep "^FAIL" $(VIEWS_OLD_DIR)/check.log
 	@grep -q "^FAIL flat slow: clock insertion" $(VIEWS_OLD_DIR)/check.log
 	@echo "the views' timing check failed on the old extraction, as it must"
+
+# In the grade's base the sign-off's table keeps, at u_ingress.commit_reg, an internal path worse
+# than det_valid's, so the timing check takes the flat views' det input setup from between the two
+# and times the model against it there. It must fail on a slow model that asks 0.1 ns more setup of
+# det_valid (model against the flat views), and on slow parasitics that load det_valid with 0.03 pF
+# more (the flat figure below the internal path).
+VIEWS_HIDDEN_DIR := $(GRADE_DIR)/views/$(VARIANT)-hidden
+check-views-hidden-fails: $(VIEWS)
+	rm -rf $(VIEWS_HIDDEN_DIR)
+	for copy in model flat; do mkdir -p $(VIEWS_HIDDEN_DIR)/$$copy; \
+	  for file in $(VIEWS); do ln -s $(abspath $$file) $(VIEWS_HIDDEN_DIR)/$$copy/; done; done
+	rm $(VIEWS_HIDDEN_DIR)/model/vdu_slow.lib $(VIEWS_HIDDEN_DIR)/flat/vdu_slow.spef
+	python3 scripts/views_bad_port.py lib det_valid 0.1 $(VIEWS_DIR)/vdu_slow.lib $(VIEWS_HIDDEN_DIR)/model/vdu_slow.lib
+	python3 scripts/views_bad_port.py spef det_valid 0.03 $(VIEWS_DIR)/vdu_slow.spef $(VIEWS_HIDDEN_DIR)/flat/vdu_slow.spef
+	@for copy in model flat; do \
+	  if VIEWS_TIMING_CORNERS=slow $(call check_views_timing,$(VIEWS_HIDDEN_DIR)/$$copy) \
+	    > $(VIEWS_HIDDEN_DIR)/$$copy/check.log 2>&1; then \
+	    echo "the views' timing check passed the $$copy copy with det_valid changed"; exit 1; fi; \
+	  grep "^FAIL" $(VIEWS_HIDDEN_DIR)/$$copy/check.log; done
+	@grep -q "^PASS flat slow: det input setup slack .* where the sign-off's table holds only an internal path" \
+	  $(VIEWS_HIDDEN_DIR)/model/check.log
+	@grep -q "^FAIL model slow: det input setup slack .*, flat views .* where the sign-off's table hides the port path" \
+	  $(VIEWS_HIDDEN_DIR)/model/check.log
+	@grep -q "^FAIL flat slow: det input setup slack .* sign-off " $(VIEWS_HIDDEN_DIR)/flat/check.log
+	@echo "the views' timing check failed on det_valid's path hidden in the sign-off's table, as it must"
 
 # A copy without the LEF pin det_valid, without the fast model's arcs of res_valid, with a
 # port in the shift SDC renamed and with a spare flop renamed out of the spares must fail.

@@ -348,8 +348,25 @@ there::
     PASS flat slow: det input setup slack 0.952 ns at u_ingress.commit_reg$_DFF_PP0_/D, where the sign-off's table holds only an internal path (0.910 ns from u_ingress.beat_count[1]$_DFFE_PP0P_/Q); its worst det input elsewhere 1.035 ns at det_data[48]
     PASS model slow: det input setup slack 0.953 ns, flat views 0.952 ns, +0.001 ns (within 0.020), where the sign-off's table hides the port path
 
-That branch is weaker than the rest of the check and has not been seen to
-fail on a bad input.
+That branch is weaker than the rest of the check: at such an endpoint any
+flat figure between the internal path and the group figure passes (here a
+band of 0.125 ns), where elsewhere the flat views must match the sign-off
+within 0.005 ns. ``make check-views-hidden-fails GRADE=175`` (added after
+release 2.1's commit, in ``make signoff`` from then on) runs the slow corner
+of the check on two bad copies of the grade base's views. One copy's slow
+model asks 0.1 ns more setup of ``det_valid``; the other's slow parasitics
+load ``det_valid`` with 0.03 pF more. On the views of grade-spare-route-2
+both copies fail where they must::
+
+    FAIL model slow: det input setup slack 0.853 ns, flat views 0.952 ns, -0.099 ns (within 0.020), where the sign-off's table hides the port path
+    FAIL flat slow: det input setup slack 0.813 ns, sign-off 1.035 ns, -0.223 ns (within 0.005)
+    FAIL model slow: det input setup slack 0.953 ns, sign-off 1.035 ns, -0.082 ns (within 0.020)
+    the views' timing check failed on det_valid's path hidden in the sign-off's table, as it must
+
+The first line is the model copy, whose flat views still pass through the
+branch. The other two are the parasitics copy: its flat figure falls below
+the internal path, so the branch does not apply. A change small enough to
+leave the flat figure inside the band would pass.
 
 The mask comparison's failing copy ran on the 150 MHz base only. Release
 2.1's own run from a clean checkout, ``make signoff`` whole and the release

@@ -214,9 +214,13 @@ Open:
   the sign-off's table, which keeps one worst path for each endpoint, holds
   an internal path (0.910 ns) and so gives the det inputs as 1.035 ns; the
   check now accepts a views figure that lies between the two there, and
-  times the model against the flat views at that point. That branch has not
-  been seen to fail on a bad input. `make check-masks-fails` ran on the
-  150 MHz base only.
+  times the model against the flat views at that point. That branch is
+  weaker than the rest of the check: any flat figure inside that band of
+  0.125 ns passes there. `make check-views-hidden-fails GRADE=175`, added
+  after release 2.1's commit, sees it fail on a model that asks 0.1 ns more
+  setup of `det_valid` and on parasitics that load it with 0.03 pF more
+  (`runs/spares.rst`). `make check-masks-fails` ran on the 150 MHz base
+  only.
 - The spare stage takes the free spare nearest each cell, so 14 of the
   150 MHz change's 96 cells came from grid clusters next to the zones; the
   read-back took 1.75 ns of its room at 150 MHz (binding on the new path from
