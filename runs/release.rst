@@ -2,6 +2,129 @@
 Releases
 ========
 
+Release 2.1
+===========
+
+Release 2.1 is commit fd4466a. Each grade's base carries 1,012 spare cells,
+and each ECO revision is a change of metal and vias on its base, made by the
+metal-only ECO stage on free spares (record *Spare cells and the metal-only
+ECO*). The RTL of both grades, the blanking patch, the testbench, the ports,
+pins, pin order and outline are release 2.0's; the grade's twiddle table is
+written so that every reader of the RTL takes it alike, which leaves both
+synthesized netlists byte for byte as in release 2.0 (sha256 4c87a4a2... at
+150 MHz, 58d26b59... for the grade). The base DEFs and ECO DEFs (150 MHz
+f5386c26... and cc4ecd83..., grade 5cb01ae3... and b0fc70d6...) equal those
+of the development builds recorded as spare-route-1, spare-eco-1,
+grade-spare-route-2 and grade-spare-eco-2, and the sign-off's record check
+passed on all four revisions, so the figures in ``runs/signoff.csv`` stand.
+``signoff/pending`` is empty.
+
+A fresh clone of the commit beside the locked limits, with an empty build
+folder, ran ``make signoff`` whole: for each grade, synthesis of both
+revisions, the base layout with spares to GDS and the metal-only ECO on it,
+the whole sign-off of each revision followed by all our own checks, and each
+revision's views with their checks. It took 2 hours 24 minutes (twelve
+sign-off jobs, the layout on eight cores) and ended with status 0. Then
+``signoff run --release`` ran on each of the four revisions
+(``signoff/vdu.toml`` and ``signoff/vdu175.toml``, each also with ``-D
+variant=eco``), one at a time and each with its own ``--out``, and each
+ended with status 0: ``vdu-base`` in 22 minutes, ``vdu-eco`` in 20,
+``vdu175-base`` in 20 and ``vdu175-eco`` in 19, with twelve jobs.
+
+Sign-off verdicts of ``make signoff``::
+
+    SIGNOFF PASS vdu-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-eco: 32 passed; not applicable: levels, faults
+
+Release verdicts::
+
+    SIGNOFF PASS vdu-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vdu175-eco: 32 passed; not applicable: levels, faults
+
+Both bases now pass the frozen check too, against release 1.2's ports,
+pins, pin order and outline (the committed file generated from release
+1.2's routed base); each ECO's frozen check compares with its base built in
+the same run. The development runs of ``runs/signoff.csv`` count 31 checks
+because the record check does not apply to a run that records.
+
+Figures of the sign-off (``figures:`` lines of ``make signoff``, rounded)::
+
+    vdu-base     period 6.666 ns, setup +0.451 ns, hold +0.057 ns, 151.58 mW, 2.0875e+06 um2
+    vdu-eco      period 6.666 ns, setup +0.449 ns, hold +0.057 ns, 151.60 mW, 2.0875e+06 um2, 0 ECO cells
+    vdu175-base  period 5.714 ns, setup +0.093 ns, hold +0.063 ns, 184.82 mW, 2.1703e+06 um2
+    vdu175-eco   period 5.714 ns, setup +0.093 ns, hold +0.062 ns, 184.85 mW, 2.1703e+06 um2, 0 ECO cells
+
+``eco_cells`` counts cells added or moved: the ECOs take 96 spares each and
+add, move, resize or remove none. The stage rerouted 274 nets at 150 MHz
+and 272 in the grade. All four revisions give 32 cycles a detection and 73
+cycles of latency on the sign-off's bench.
+
+The goal checks (power and cell area among them) and the record check passed
+in every release run; the kit's extra DRC rules were not run, as the
+sign-off leaves them out of a release of over 10,000 cells (its note).
+
+Our own checks on the 150 MHz base::
+
+    PASS placed_setup: Functional mode, slow corner, placed: worst slack 0.255 ns, allowed -0.333 ns
+    PASS placed_setup: Shift mode with scan_en free, slow corner, placed: worst slack 6.827 ns, allowed -1.000 ns
+    PASS largest clk leaf 8 sinks (at most 8)
+    PASS below u_regs.u_rdata_gate.u_cell 32 free leaf slots (at least 12)
+    PASS free spare flops within 150 um of those leaves' registers 18 (at least 12)
+    PASS setup slack at u_regs.rdata_hold[11:0]/D: 3.148 ns over 12 pins (at least 1.80)
+    PASS clk skew at slow 0.251 ns (insertion 2.366 to 2.617 ns)
+    PASS clk skew at fast 0.144 ns (insertion 1.064 to 1.208 ns)
+    PASS macro lead at slow 0.756 to 0.827 ns (at least 0.69)
+    PASS macro lead at fast 0.334 to 0.390 ns (at least 0.29)
+    All clock checks passed
+    the clock check failed on the placed layout, as it must
+    PASS router_drc: no marker
+    PASS routed_slack: Functional mode, routed, setup at the slow corner: worst slack 0.451 ns, allowed 0.000 ns
+    PASS routed_slack: Functional mode, routed, hold at the fast corner: worst slack 0.057 ns, allowed 0.000 ns
+    PASS chain 15: 58 flops, 3198 bits shifted out in order
+    XCHECK PASS: 57 signals known in 210 clk cycles from reset, 200 after both, 12 memory probes
+    PASS the sign-off in build/signoff/vdu-base timed this layout's build/layout/final.def
+    0 failures
+    the views check failed on the missing pin and arc, the unknown port and the unclocked flop, as it must
+    the views' timing check failed on the old extraction, as it must
+
+(a selection: the clock check prints a line for each of the three reserved
+leaves, each clock and corner; scan shift a line for each of the sixteen
+chains, all passing)
+
+On the grade's base the same checks passed with its own figures: placed
+-0.214 ns against -0.286 ns allowed, read-back room 1.621 ns at
+``u_regs.rdata_hold[11:0]`` (at least 1.10), skew 0.250 ns at slow and
+0.122 ns at fast, macro lead 0.746 to 0.786 ns at slow and 0.325 to
+0.354 ns at fast, routed setup +0.093 ns at slow and hold +0.063 ns at fast,
+scan shift through all sixteen chains, the four-state check, the views and
+both failing copies.
+
+On each ECO revision the clock check (skew 0.251 ns at 150 MHz, 0.240 ns in
+the grade), router check (no marker), scan shift through all sixteen chains
+(the 34 spare flops that the change takes in existing chains), four-state
+check, equivalence of the routed netlist with the patched RTL (EQUIVALENT,
+exit 0, scan_en at 0), the mask comparison and its failing copy, and the
+views' check passed. The mask comparison of each grade::
+
+    150 MHz: PASS metal-only change; Via1 to Via4 and Metal2 to Metal5 changed, every other layer unchanged
+    150 MHz failing copy: moved sg13g2_buf_2 by one site; FAIL on Activ, GatPoly, Cont and pSD
+    175 MHz: PASS metal-only change; Via1 to Via4 and Metal2 to Metal5 changed, every other layer unchanged
+    175 MHz failing copy: moved sg13g2_sdfrbpq_1 by one site; FAIL on Activ, GatPoly, Cont, pSD and NWell
+
+The sign-off's own notes say what it left out in every release run: metal
+density was not checked, the kit's extra DRC rules were not run, and its
+equivalence check rests 1,544 of 50,928 compare points (150 MHz base) and
+2,163 of 52,842 (grade base) on 20,000 random cycles; our own equivalence
+check proves each routed ECO netlist equal to the patched RTL in full.
+
+After the release commit, ``make check-views-hidden-fails GRADE=175`` (commit
+b480667) ran on this clean build's grade base views and failed on both bad
+copies as it must (``runs/spares.rst``).
+
 Release 2.0
 ===========
 

@@ -355,8 +355,9 @@ within 0.005 ns. ``make check-views-hidden-fails GRADE=175`` (added after
 release 2.1's commit, in ``make signoff`` from then on) runs the slow corner
 of the check on two bad copies of the grade base's views. One copy's slow
 model asks 0.1 ns more setup of ``det_valid``; the other's slow parasitics
-load ``det_valid`` with 0.03 pF more. On the views of grade-spare-route-2
-both copies fail where they must::
+load ``det_valid`` with 0.03 pF more. On the views of grade-spare-route-2,
+and again on those of release 2.1's clean build of the same layout, both
+copies fail where they must::
 
     FAIL model slow: det input setup slack 0.853 ns, flat views 0.952 ns, -0.099 ns (within 0.020), where the sign-off's table hides the port path
     FAIL flat slow: det input setup slack 0.813 ns, sign-off 1.035 ns, -0.223 ns (within 0.005)
@@ -368,6 +369,8 @@ branch. The other two are the parasitics copy: its flat figure falls below
 the internal path, so the branch does not apply. A change small enough to
 leave the flat figure inside the band would pass.
 
-The mask comparison's failing copy ran on the 150 MHz base only. Release
-2.1's own run from a clean checkout, ``make signoff`` whole and the release
-bars, is still to be made.
+Release 2.1's own run from a clean checkout of fd4466a (``runs/release.rst``,
+section Release 2.1) rebuilt all four layouts byte for byte, ran the mask
+comparison and its failing copy on both grades (the grade's moved scan flop
+changed Activ, GatPoly, Cont, pSD and NWell), and passed the sign-off, our
+own checks and the release bar on all four revisions.

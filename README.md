@@ -65,17 +65,18 @@ tracks left; the detailed route then left no marker.
 | 1.1 | b3dbaf6 | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | power and area recovery in the flow; RTL, ports, pins and outline as 1.0 |
 | 1.2 | ff934fa | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | the layouts of 1.1 unchanged; the flow's routed timing and the views' SPEF extracted and timed as the sign-off does, views checked against the sign-off, placed check by mode, pictures by unit and of congestion |
 | 2.0 | 3bde5c2 | 175 MHz (VDU-175) | SIGNOFF PASS (`vdu175-base`) | SIGNOFF PASS (`vdu175-eco`) | the speed grade, behind the define `VDU_175`, with release 1.2's ports, pins, pin order and outline; the same commit builds and passes release 1.2's `vdu-base` and `vdu-eco` (SIGNOFF PASS each), their layouts byte for byte |
+| 2.1 | fd4466a | 150 MHz and 175 MHz | SIGNOFF PASS (`vdu-base`, `vdu175-base`) | SIGNOFF PASS (`vdu-eco`, `vdu175-eco`) | 1,012 spare cells in each grade's base; each ECO revision a change of metal and vias on its base, on 96 spares, with Via1 to Via4 and Metal2 to Metal5 alone changed; both bases' frozen check against release 1.2's ports, pins, pin order and outline; RTL behaviour, synthesized netlists, ports, pins and outline as 2.0 |
 
-Release 2.1, spare cells in both grades' bases and each ECO revision as a
-change of metal and vias on its base, is built on `main` but not yet
-released: the four revisions pass the sign-off one by one on this
-checkout's layouts (section *Spare cells and the metal-only ECO* below), and
-the release's own run from a clean checkout, `make signoff` whole and the
-release bars, is still to be made.
+Release 2.1 adds spare cells to both grades' bases and makes each ECO
+revision a change of metal and vias on its base (section *Spare cells and
+the metal-only ECO* below and `runs/spares.rst`). Its clean checkout built
+the same four layouts byte for byte as the runs recorded there, and all four
+revisions pass `make signoff` whole, our own checks included, and the
+release bar of each (`runs/release.rst`, section Release 2.1).
 
 Each release was judged from a clean checkout of its commit (verdict lines
-in `runs/release.rst`, figures in `runs/signoff.csv`). Releases 1.2 and 2.0
-ran `make signoff` whole from such a checkout and then the release bars on
+in `runs/release.rst`, figures in `runs/signoff.csv`). Releases 1.2, 2.0 and
+2.1 ran `make signoff` whole from such a checkout and then the release bars on
 each revision, and everything passed, our own checks included;
 `signoff/pending` is empty. Release 1.2 ships the layouts of release 1.1 byte
 for byte, so the 1.1 columns below are also its figures, and release 2.0's
@@ -193,6 +194,10 @@ Closed:
 - Release 2.0 (commit 3bde5c2): the 175 MHz grade VDU-175 in both revisions
   beside release 1.2's two, all four signed off from one clean checkout
   (`make signoff` whole and the release bar of each).
+- Release 2.1 (commit fd4466a): both grades' bases with spares and both ECO
+  revisions as metal-only changes, all four signed off from one clean
+  checkout (`make signoff` whole, with the views of all four and the mask
+  comparison's failing copy on both grades, and the release bar of each).
 - The grade's register check passes with no `[[retimed]]` listing: its
   twiddle RTL is now read alike by every reader of the sign-off, and both
   synthesized netlists are unchanged byte for byte (`runs/speed_grade.rst`).
@@ -201,13 +206,9 @@ Closed:
 
 Open:
 
-- Release 2.1 itself: `make signoff` whole and the release bars from a clean
-  checkout of the release commit are not yet run; the four revisions were
-  signed off one by one on the layouts of this checkout, which `make`
-  rebuilds from the committed files.
-- Hand-off views of the release 2.1 layouts, built for all four revisions,
-  pass `make check-views` (the 150 MHz base's also `check-views-fails` and
-  `check-views-timing-fails`). The tied spare flops' clocks are the only
+- Hand-off views of the release 2.1 layouts pass `make check-views` on all
+  four revisions, and both bases' views fail `check-views-fails` and
+  `check-views-timing-fails` as they must. The tied spare flops' clocks are the only
   unclocked register pins, and nets of one pin, such as a tie whose loads
   the ECO took, have no parasitics. On the 175 MHz grade the check found
   `det_valid` into `u_ingress.commit_reg` (0.952 ns at the slow corner) where
@@ -219,8 +220,7 @@ Open:
   0.125 ns passes there. `make check-views-hidden-fails GRADE=175`, added
   after release 2.1's commit, sees it fail on a model that asks 0.1 ns more
   setup of `det_valid` and on parasitics that load it with 0.03 pF more
-  (`runs/spares.rst`). `make check-masks-fails` ran on the 150 MHz base
-  only.
+  (`runs/spares.rst`).
 - The spare stage takes the free spare nearest each cell, so 14 of the
   150 MHz change's 96 cells came from grid clusters next to the zones; the
   read-back took 1.75 ns of its room at 150 MHz (binding on the new path from
@@ -274,7 +274,9 @@ unknown control output after reset, the routed netlist proved equal to the
 patched RTL with `scan_en` at 0, and the mask comparison; the six blanking
 runs pass on the patched RTL of both grades. These figures come from the
 layouts that commit 4991524 builds (`make`, and `make ... GRADE=175`), which
-a clean clone rebuilt byte for byte for the 150 MHz grade in `make ci`.
+a clean clone rebuilt byte for byte for the 150 MHz grade in `make ci`;
+release 2.1's clean checkout of fd4466a rebuilt all four byte for byte and
+its sign-off gave the same figures.
 
 ## Speed grade VDU-175
 
