@@ -17,7 +17,9 @@ f5386c26... and cc4ecd83..., grade 5cb01ae3... and b0fc70d6...) equal those
 of the development builds recorded as spare-route-1, spare-eco-1,
 grade-spare-route-2 and grade-spare-eco-2, and the sign-off's record check
 passed on all four revisions, so the figures in ``runs/signoff.csv`` stand.
-``signoff/pending`` is empty.
+The 150 MHz base's GDS differs from the development build's only in the
+stream's date fields (the library and structure headers, compared record by
+record). ``signoff/pending`` is empty.
 
 A fresh clone of the commit beside the locked limits, with an empty build
 folder, ran ``make signoff`` whole: for each grade, synthesis of both
