@@ -59,3 +59,4 @@ grade-spare-route-2,4c7c452 (layout unchanged through 4991524),GDS,+0.093,0.000,
 grade-spare-eco-2,4c7c452 (unchanged through 4991524),GDS,+0.093,0.000,+0.062,0,0,2170338,"metal-only ECO: 96 spares used, 0 cells added or moved, 272 nets rerouted by the stage, 277 by the sign-off; masks Via1-Via4 and Metal2-Metal5; signoff vdu175-eco --record: SIGNOFF PASS, 31 checks (first run failed rtl on a stale patched RTL copy); 184.85 mW; read-back +0.893 ns"
 spare-ci-2,7218d23,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 17 min 17 s with nothing else running; the 150 MHz function checks now follow the 175 MHz half"
 release-2.1,fd4466a,GDS,+0.093,0.000,+0.063,0,0,2170338,"spare-route-1, spare-eco-1, grade-spare-route-2 and grade-spare-eco-2 rebuilt byte for byte from a clean clone (synthesis netlists as release 2.0): make signoff whole passes for vdu-base, vdu-eco, vdu175-base and vdu175-eco with all own checks, the views of all four and their failing copies, and the mask comparison with its failing copy on both grades (2 h 24 min); signoff --release PASS for all four (19 to 22 min each)"
+spare-ci-3,e50a46d,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone after the release 2.1 records and the hidden-path views check: rc 0 in 16 min 21 s with nothing else running"
