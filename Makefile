@@ -1,7 +1,9 @@
-# SPEED GRADE
+# SPEED GRADE AND DERIVATIVE
 # GRADE=175 builds the 175 MHz grade VDU-175: its constraints, the define that selects its RTL
-# structure, its sign-off configuration and build folders of its own under build/vdu175. The
-# default builds the 150 MHz grade in build/.
+# structure, its sign-off configuration and build folders of its own under build/vdu175.
+# GRADE=vduc builds the compact derivative VDU-C at 150 MHz: the 150 MHz constraints, the define
+# that puts the header queue into a thirteenth macro, its own floorplan settings, its sign-off
+# configuration and build/vduc. The default builds the 150 MHz grade in build/.
 GRADE ?= 150
 ifeq ($(GRADE),150)
 GRADE_NAME := vdu
@@ -16,9 +18,17 @@ SDC_PREFIX := vdu175
 RTL_DEFINES := VDU_175
 GRADE_DESIGN := design175.json
 ECO_DESIGN := eco/design175.json
+else ifeq ($(GRADE),vduc)
+GRADE_NAME := vduc
+GRADE_DIR := build/vduc
+RTL_DEFINES := VDU_HQ_MACRO
+GRADE_DESIGN := designc.json
+ECO_DESIGN := eco/designc.json
 else
-$(error GRADE is 150 or 175)
+$(error GRADE is 150, 175 or vduc)
 endif
+# The layout scripts take their level's settings (vdu, vdu175 or vduc) from FLOW_LEVEL.
+export FLOW_LEVEL := $(GRADE_NAME)
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 ECO_DIR := $(GRADE_DIR)/eco
 
@@ -142,6 +152,7 @@ check-slack: $(LAYOUT_DIR)/detail_place_timing.rpt $(LAYOUT_DIR)/detail_place_sh
 # and mutants run in its whole sign-off (make signoff), which would take CI past its time.
 FUNCTION_GROUPS_150 := lock,design,bench,coverage,mutants
 FUNCTION_GROUPS_175 := lock,design,bench
+FUNCTION_GROUPS_vduc := lock,design,bench,coverage,mutants
 GRADE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 
 function:

@@ -27,7 +27,7 @@ diff -ruN a/rtl/vdu.sv b/rtl/vdu.sv
      .drop_event  (drop_event),
      .early_event (early_event),
      .occupancy   (occupancy),
-@@ -187,6 +189,7 @@
+@@ -195,6 +197,7 @@
    logic [1:0]  slot_nd_code;
    logic        slot_pass;
    logic        slot_last;
@@ -35,7 +35,7 @@ diff -ruN a/rtl/vdu.sv b/rtl/vdu.sv
  
    vdu_read_sequencer #(
      .LANES(LANES)
-@@ -203,6 +206,7 @@
+@@ -211,6 +214,7 @@
      .header_data    (header_read_data),
      .egress_count   (egress_count),
      .result_push    (result_push),
@@ -43,7 +43,7 @@ diff -ruN a/rtl/vdu.sv b/rtl/vdu.sv
      .read_active    (read_active),
      .read_pos       (read_pos),
      .read_select    (read_select),
-@@ -210,7 +214,8 @@
+@@ -218,7 +222,8 @@
      .slot_k         (slot_k),
      .slot_nd_code   (slot_nd_code),
      .slot_pass      (slot_pass),
@@ -52,8 +52,8 @@ diff -ruN a/rtl/vdu.sv b/rtl/vdu.sv
 +    .slot_blank     (slot_blank)
    );
  
-   // CHANNEL STORE
-@@ -242,6 +247,7 @@
+ `ifdef VDU_HQ_MACRO
+@@ -256,6 +261,7 @@
      .slot_nd_code (slot_nd_code),
      .slot_pass    (slot_pass),
      .slot_last    (slot_last),

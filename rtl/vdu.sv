@@ -166,8 +166,16 @@ module vdu #(
   logic [7:0]  read_slot;
   logic [19:0] header_read_data;
 
+`ifdef VDU_HQ_MACRO
+  logic        head_take;
+`endif
+
   vdu_header_queue u_header_queue (
     .clk       (clk),
+`ifdef VDU_HQ_MACRO
+    .rst_n     (main_rst_n),
+    .head_take (head_take),
+`endif
     .scan_en   (scan_en),
     .write     (header_write),
     .write_slot(header_slot),
@@ -212,6 +220,12 @@ module vdu #(
     .slot_pass      (slot_pass),
     .slot_last      (slot_last)
   );
+
+`ifdef VDU_HQ_MACRO
+  // The cycle after a first-pass start, when the slot registers have just
+  // taken the header queue's read data: only the header queue's check uses it.
+  assign head_take = read_active & (read_pos == 5'd0) & ~slot_pass;
+`endif
 
   // CHANNEL STORE
   logic               s_valid;
