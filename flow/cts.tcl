@@ -37,12 +37,21 @@ foreach macro [sram_instances] {
 # builder does not see that and joins registers in a channel with registers beyond a row of
 # macros, whose nets then run round the field. Each channel's registers and clock gates are
 # hung on a buffer of their own at the channel's east end, which the tree builder reaches from
-# outside the field and balances like a clock gate.
+# outside the field and balances like a clock gate. The derivative's header channel is open
+# only at its ends too, and takes a branch of its own.
 set field [field_geometry]
 lassign [dict get $field box] field_x0 field_y0 field_x1 field_y1
 set clock_net [[$block findBTerm clk] getNet]
+set branches {}
 set row 0
 foreach channel [dict get $field channels] {
+  lappend branches $row $channel
+  incr row
+}
+if {[header_channel] ne ""} {
+  lappend branches header [header_channel]
+}
+foreach {row channel} $branches {
   lassign $channel x0 y0 x1 y1
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_clock_buffer] channel_clock_$row]
   [$buffer findITerm A] connect $clock_net
@@ -65,7 +74,6 @@ foreach channel [dict get $field channels] {
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells channel_clock_$row]
   puts "Channel $row clock branch: $moved clock pins"
-  incr row
 }
 detailed_placement
 
@@ -213,7 +221,8 @@ foreach {gate slots} $eco_leaf_slots {
 
 # MACRO BRANCH
 # A trunk from the root buffer's output to the middle of the field, one buffer there, and
-# one in the middle of each channel for the four macros whose pins face it.
+# one in the middle of each channel for the four macros whose pins face it, and for the
+# derivative's header macro one in the middle of its channel.
 set root_net [[$root findITerm X] getNet]
 lassign [box_um [$root getBBox]] root_x root_y
 set centre_x [expr {($field_x0 + $field_x1) / 2}]
@@ -254,6 +263,15 @@ for {set row 0} {$row < [llength $channels]} {incr row} {
       $pin connect $channel_net
     }
   }
+}
+set header [header_macro]
+if {$header ne ""} {
+  lassign [header_channel] c0 d0 c1 d1
+  set channel_net [add_clock_buffer macro_clock_channel_header $macro_clock_buffer $centre_net \
+    [expr {($c0 + $c1) / 2}] [expr {($d0 + $d1) / 2}]]
+  set pin [$header findITerm A_CLK]
+  $pin disconnect
+  $pin connect $channel_net
 }
 if {[$macro_clock getITermCount] > 0} {
   error "[$macro_clock getITermCount] macro clock pins face no channel"

@@ -189,6 +189,28 @@ proc nets_of {cells pin} {
   return [dict values $nets]
 }
 
+proc has_room {nets} {
+  foreach net $nets {
+    if {[net_fanout $net] < $::leaf_size} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan enable nets of every design register. The derivative's scan enable tree left its port
+# front end's nets full, so a holding flop there takes the nearest net with room anywhere.
+proc all_scan_enable_nets {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::scan_flop_pattern [[$inst getMaster] getName]] && \
+        ![string match ${::spare_prefix}* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return [nets_of $cells $::scan_enable_pin]
+}
+
 # Scan enable nets of the neighbours and of every register below the gate.
 proc scan_enable_nets {gate neighbours} {
   set cells $neighbours
@@ -215,7 +237,11 @@ proc new_flop {register gate place data reset neighbours} {
   if {$reset ne ""} {
     attach $flop RESET_B $reset
   }
-  attach $flop $::scan_enable_pin [net_with_room [scan_enable_nets $gate $neighbours] $at]
+  set enable_nets [scan_enable_nets $gate $neighbours]
+  if {![has_room $enable_nets]} {
+    set enable_nets [all_scan_enable_nets]
+  }
+  attach $flop $::scan_enable_pin [net_with_room $enable_nets $at]
   lappend ::new_flops $flop
   return [list $flop [output $flop Q [escaped $register]]]
 }

@@ -9,10 +9,15 @@ lassign [dict get $field box] field_llx field_lly field_urx field_ury
 set channels [dict get $field channels]
 
 # UNITS OF THE CELLS
-# Cells that share a net with the signal pins of one channel's macros belong to that channel.
+# Cells that share a net with the signal pins of one channel's macros belong to that channel,
+# and those at the derivative's header macro to the header queue.
 set labels {}
+set header [header_macro]
 foreach macro [sram_instances] {
   lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+  if {$macro eq $header} {
+    set macro_row header
+  }
   for {set row 0} {$row < [llength $channels]} {incr row} {
     lassign [lindex $channels $row] c0 d0 c1 d1
     if {abs($y1 - $d0) < 1.0 || abs($y0 - $d1) < 1.0} {
@@ -29,10 +34,11 @@ foreach macro [sram_instances] {
       if {[[$inst getMaster] isBlock]} {
         continue
       }
-      if {[dict exists $labels $inst] && [dict get $labels $inst] ne "channel_$macro_row"} {
+      set label [expr {$macro_row eq "header" ? "header" : "channel_$macro_row"}]
+      if {[dict exists $labels $inst] && [dict get $labels $inst] ne $label} {
         dict set labels $inst free
       } else {
-        dict set labels $inst channel_$macro_row
+        dict set labels $inst $label
       }
     }
   }
@@ -72,6 +78,8 @@ foreach inst [$block getInsts] {
   }
   if {$label eq "store"} {
     set label mouth
+  } elseif {$label eq "queue" && $header ne ""} {
+    set label header
   } elseif {$label eq "queue"} {
     set label [expr {[dict size $queue_count] ? "mouth" : "queue_[lindex {north south} [expr {[incr queue_cells] % 2}]]"}]
     foreach key $queue_split {
@@ -156,6 +164,9 @@ for {set row 0} {$row < [llength $channels]} {incr row} {
   lassign [lindex $channels $row] c0 d0 c1 d1
   make_region channel_$row EXCLUSIVE [list [list $field_llx $d0 $field_urx $d1]]
 }
+if {$header ne ""} {
+  make_region header EXCLUSIVE [list [header_channel]]
+}
 
 # CAPTURE FLOPS
 # Each read data pin drives its capture flop over a few microns: the read path leaves under
@@ -224,32 +235,38 @@ set west_x1 [expr {$field_llx - $macro_halo}]
 make_region ingress EXCLUSIVE [lmap row $channels {list $core_llx [lindex $row 1] $west_x1 [lindex $row 3]}]
 
 # HEADER QUEUE
-# Each half of the queue fills a strip north or south of the field, reaching east as far as
-# its density needs, and the west strip beside the macros on its side.
-set north_boxes {}
-set south_boxes {}
-set previous $field_lly
-foreach row [concat $channels [list [list 0 $field_ury 0 0]]] {
-  set box [list $core_llx $previous $west_x1 [lindex $row 1]]
-  if {$previous + [lindex $row 1] > $core_lly + $core_ury} {
-    lappend north_boxes $box
-  } else {
-    lappend south_boxes $box
+# The derivative's header queue stays in its macro's channel, fenced with the channels above,
+# and its strips are left open. Otherwise each half of the queue fills a strip north or south of the field, reaching east as
+# far as its density needs, and the west strip beside the macros on its side.
+if {$header ne ""} {
+  set queue_boxes {}
+  set strip_x1 $core_llx
+} else {
+  set north_boxes {}
+  set south_boxes {}
+  set previous $field_lly
+  foreach row [concat $channels [list [list 0 $field_ury 0 0]]] {
+    set box [list $core_llx $previous $west_x1 [lindex $row 1]]
+    if {$previous + [lindex $row 1] > $core_lly + $core_ury} {
+      lappend north_boxes $box
+    } else {
+      lappend south_boxes $box
+    }
+    set previous [lindex $row 3]
   }
-  set previous [lindex $row 3]
+  set north_height [expr {$core_ury - $field_ury - $macro_halo}]
+  set south_height [expr {$field_lly - $macro_halo - $core_lly}]
+  set needed [expr {[cell_area [members_of queue_north]] / $queue_density - [box_area $north_boxes]}]
+  set north_x1 [expr {min(max($mouth_x1, $core_llx + $needed / $north_height), $core_urx)}]
+  set needed [expr {[cell_area [members_of queue_south]] / $queue_density - [box_area $south_boxes]}]
+  set south_x1 [expr {min(max($mouth_x1, $core_llx + $needed / $south_height), $core_urx)}]
+  lappend north_boxes [list $core_llx [expr {$field_ury + $macro_halo}] $north_x1 $core_ury]
+  lappend south_boxes [list $core_llx $core_lly $south_x1 [expr {$field_lly - $macro_halo}]]
+  make_region queue_north EXCLUSIVE $north_boxes
+  make_region queue_south EXCLUSIVE $south_boxes
+  set queue_boxes [concat $north_boxes $south_boxes]
+  set strip_x1 $north_x1
 }
-set north_height [expr {$core_ury - $field_ury - $macro_halo}]
-set south_height [expr {$field_lly - $macro_halo - $core_lly}]
-set needed [expr {[cell_area [members_of queue_north]] / $queue_density - [box_area $north_boxes]}]
-set north_x1 [expr {min(max($mouth_x1, $core_llx + $needed / $north_height), $core_urx)}]
-set needed [expr {[cell_area [members_of queue_south]] / $queue_density - [box_area $south_boxes]}]
-set south_x1 [expr {min(max($mouth_x1, $core_llx + $needed / $south_height), $core_urx)}]
-lappend north_boxes [list $core_llx [expr {$field_ury + $macro_halo}] $north_x1 $core_ury]
-lappend south_boxes [list $core_llx $core_lly $south_x1 [expr {$field_lly - $macro_halo}]]
-make_region queue_north EXCLUSIVE $north_boxes
-make_region queue_south EXCLUSIVE $south_boxes
-set queue_boxes [concat $north_boxes $south_boxes]
-set strip_x1 $north_x1
 
 # EAST SIDE
 # The fold selector with the egress sits at the centre of the east edge and the register
@@ -276,6 +293,20 @@ set reset_box [list [expr {$mid_x - $reset_width / 2}] [expr {$mid_y - $reset_he
   [expr {$mid_x + $reset_width / 2}] [expr {$mid_y + $reset_height / 2}]]
 make_region reset EXCLUSIVE [list $reset_box]
 
+# In the derivative the outer lanes also start from the open strips north and south of the
+# field, beside the header macro on its side.
+set outer_strips [dict create]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  dict set outer_strips $lane {}
+}
+if {$header ne ""} {
+  lassign [box_um [$header getBBox]] header_x0 header_y0 header_x1 header_y1
+  dict set outer_strips 0 [list [list $core_llx [expr {$field_ury + $macro_halo}] $mouth_x1 $core_ury]]
+  set south_strip [list $core_llx $core_lly $mouth_x1 [expr {[lindex $channels 0 1] - ($header_y1 - $header_y0) - $macro_halo}]]
+  dict set outer_strips [expr {$lane_count - 1}] [subtract_box $south_strip \
+    [list [expr {$header_x0 - $macro_halo}] [expr {$header_y0 - $macro_halo}] $mouth_x1 $core_ury]]
+}
+
 set band [expr {($core_ury - $core_lly) / $lane_count}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set boxes [list [list $mouth_x1 [expr {$core_ury - ($lane + 1) * $band}] $core_urx \
@@ -287,7 +318,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     set boxes $cut
   }
-  seed_cells lane_$lane $boxes
+  seed_cells lane_$lane [concat $boxes [dict get $outer_strips $lane]]
 }
 seed_cells free [list [list $mouth_x1 $core_lly $core_urx $core_ury]]
 

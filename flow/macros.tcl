@@ -2,7 +2,8 @@ source [file dirname [info script]]/settings.tcl
 
 load_stage floorplan
 set block [ord::get_db_block]
-set macros [sram_instances]
+set header [header_macro]
+set macros [lsearch -all -inline -not -exact [sram_instances] $header]
 if {[llength $macros] != $field_columns * $field_pairs * 2} {
   error "expected [expr {$field_columns * $field_pairs * 2}] $sram_master instances, found [llength $macros]"
 }
@@ -64,7 +65,11 @@ set channel [expr {$channel_rows + 2 * $rail_clearance}]
 set pair_height [expr {2 * $macro_height + $channel}]
 set pair_pitch [expr {ceil(($pair_height + $pair_gap) / $row_height) * $row_height}]
 set field_height [expr {($field_pairs - 1) * $pair_pitch + $pair_height}]
-set first_mouth [expr {$core_lly + ($core_ury - $core_lly - $field_height) / 2 + $macro_height}]
+set header_gap 0.0
+if {$header ne ""} {
+  set header_gap [expr {round($header_channel_height / $row_height) * $row_height + $macro_height}]
+}
+set first_mouth [expr {$core_lly + ($core_ury - $core_lly - $field_height - $header_gap) / 2 + $header_gap + $macro_height}]
 set first_mouth [expr {$core_lly + round(($first_mouth - $core_lly) / $row_height) * $row_height - $rail_clearance}]
 set column_x {}
 for {set column 0} {$column < $field_columns} {incr column} {
@@ -86,6 +91,18 @@ for {set pair 0} {$pair < $field_pairs} {incr pair} {
       incr index
     }
   }
+}
+
+# HEADER MACRO
+# The derivative's header macro stands south of the east column, mirrored so that its pins face
+# the back of the column's lowest macro across a channel of its own.
+if {$header ne ""} {
+  set header_y [expr {$first_mouth - $header_gap - $macro_height}]
+  $header setOrient MX
+  $header setLocation [lindex $column_x end] [um $header_y]
+  $header setPlacementStatus FIRM
+  puts [format "%-48s %s %9.3f %9.3f" [plain_name $header] MX [expr {double([lindex $column_x end]) / [um 1]}] $header_y]
+  lappend macros $header
 }
 
 # KEEP-OUTS

@@ -27,6 +27,51 @@ if {$frozen_pins ne ""} {
   exit
 }
 
+# DERIVED PINS
+# The derivative keeps release 1.2's pins, edges and order on its smaller outline. West pins
+# keep their height above the lowest channel, so that they still face the channel mouths.
+# East and north pins keep their offset from the middle of their edge, but for pins within
+# 400 um of a corner, which keep their distance from that corner. Every shift is a whole number
+# of track pitches.
+if {$flow_level eq "vduc"} {
+  set release_die {2755.20 1527.12}
+  set release_channel_low 404.04          ;# the lowest channel of release 1.2
+  set pitch_x [expr {2 * $track_pitch_x}]
+  set pitch_y [expr {2 * $track_pitch_y}]
+  proc whole {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+  }
+  set file [open flow/pins_release.tcl]
+  set placed 0
+  foreach line [split [read $file] \n] {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} $line \
+        -> name layer x y width height]} {
+      continue
+    }
+    lassign $release_die old_width old_height
+    if {$x < 1.0} {
+      set y [expr {$y + [whole [expr {[lindex $channels 0 1] - $release_channel_low}] $pitch_y]}]
+    } elseif {$x > $old_width - 1.0 && $y < $old_height - 1.0} {
+      set x [expr {$x + $die_width - $old_width}]
+      set y [expr {$y + [whole [expr {($die_height - $old_height) / 2}] $pitch_y]}]
+    } else {
+      set y [expr {$y + $die_height - $old_height}]
+      if {$x < 400.0} {
+      } elseif {$x > $old_width - 400.0} {
+        set x [expr {$x + $die_width - $old_width}]
+      } else {
+        set x [expr {$x + [whole [expr {($die_width - $old_width) / 2}] $pitch_x]}]
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $file
+  puts "Derived $placed pins from release 1.2's"
+  save_stage pins
+  exit
+}
+
 # EDGES
 # Detection inputs face the west mouths of the channels, results leave at the centre of
 # the east edge, and the register port sits at the centre of the north edge.

@@ -9,11 +9,13 @@ set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set layout_dir $::env(LAYOUT_DIR)
+set flow_level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "vdu"}]  ;# vdu, vdu175 or vduc
 
 set_thread_count $::env(LAYOUT_THREADS)
 
 # FLOORPLAN
-set core_size {2735.04 1504.44}          ;# um, release 1.0's outline
+set core_size [dict get {vdu {2735.04 1504.44} vdu175 {2735.04 1504.44} vduc {2493.12 1368.36}} \
+  $flow_level]                           ;# um: release 1.0's outline, and the derivative's trial outline
 set site CoreSite
 set row_height 3.78
 set core_margin_x 10.08                  ;# 21 Metal2 pitches
@@ -34,6 +36,7 @@ set channel_height 70.0                  ;# rounded to whole rows
 set pair_gap 10.0
 set macro_halo 4.0
 set rail_macro_spacing 0.6               ;# Metal1 to a wide obstruction
+set header_channel_height 40.0           ;# the derivative's header macro, south of the east column
 
 # PINS
 set pin_hor_layer Metal3
@@ -313,6 +316,33 @@ proc field_geometry {} {
     }
   }
   return [dict create box [list $llx $lly $urx $ury] channels $rows]
+}
+
+# The derivative's header macro and its one-sided channel, between its pin edge and the back
+# of the macro above it; empty where there is no header macro.
+proc header_macro {} {
+  foreach inst [sram_instances] {
+    if {[string match u_header_queue* [plain_name $inst]]} {
+      return $inst
+    }
+  }
+  return {}
+}
+
+proc header_channel {} {
+  set header [header_macro]
+  if {$header eq ""} {
+    return {}
+  }
+  lassign [box_um [$header getBBox]] x0 y0 x1 y1
+  set top 1e9
+  foreach inst [sram_instances] {
+    lassign [box_um [$inst getBBox]] u0 v0 u1 v1
+    if {$inst ne $header && abs($u0 - $x0) < 1.0 && $v0 >= $y1} {
+      set top [expr {min($top, $v0)}]
+    }
+  }
+  return [list $x0 $y1 $x1 $top]
 }
 
 proc core_box {} {
@@ -600,7 +630,7 @@ set spare_mix(mouth) {flop 3 mux2 2 a21o 2 nor2b 3 nor4 1 and4 1 nor2 1 and2 1 o
 set spare_mix(port) {flop 3 mux2 1 a21o 1 nor2b 1 and2 1 inv 1 delay 1}
 set spare_mix(fold) $spare_mix(grid)
 set spare_clusters {mouth 12 port 5 fold 4}  ;# dense zones, clusters in each
-set spare_grid_pitch 240.0               ;# um
+set spare_grid_pitch [dict get {vdu 240.0 vdu175 240.0 vduc 260.0} $flow_level]  ;# um
 set spare_strip_pitch 480.0              ;# um along the header queue strips
 set spare_port_buffers 15                ;# strong buffers under the unread input pins
 set spare_cluster_rows 2

@@ -305,7 +305,7 @@ for {set index 0} {$index < $spare_port_buffers} {incr index} {
 # GRID
 # One cluster at each point of the grid over the standard-cell area, every other one along
 # the header queue strips, whose limit is routing, and none in the macro field with its
-# channels or in the dense zones and the small fences.
+# channels, the derivative's header channel included, or in the dense zones and the small fences.
 set grid 0
 set skipped 0
 set columns [expr {int(($core_urx - $core_llx) / $spare_grid_pitch)}]
@@ -320,7 +320,7 @@ for {set line 0} {$line < $lines} {incr line} {
     set group [fence_at $x $y]
     set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
     if {($x >= $field_llx - $macro_halo && $x < [lindex [mouth_box] 2] && $y >= $field_lly - $macro_halo && \
-        $y < $field_ury + $macro_halo) || $fence in {port fold ingress reset mouth} || [string match channel_* $fence]} {
+        $y < $field_ury + $macro_halo) || $fence in {port fold ingress reset mouth header} || [string match channel_* $fence]} {
       incr skipped
       continue
     }

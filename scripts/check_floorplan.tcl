@@ -45,9 +45,10 @@ set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
   [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
 lassign $core_size core_width core_height
+set outline_source [dict get {vdu "release 1.0" vdu175 "release 1.0" vduc "trial outline"} $flow_level]
 verdict [expr {abs($core_urx - $core_llx - $core_width) < 0.005 && abs($core_ury - $core_lly - $core_height) < 0.005}] \
-  [format "core %.2f x %.2f um, die aspect %.3f (release 1.0: core %.2f x %.2f um)" [expr {$core_urx - $core_llx}] \
-    [expr {$core_ury - $core_lly}] [expr {$die_width / $die_height}] $core_width $core_height]
+  [format "core %.2f x %.2f um, die aspect %.3f (%s: core %.2f x %.2f um)" [expr {$core_urx - $core_llx}] \
+    [expr {$core_ury - $core_lly}] [expr {$die_width / $die_height}] $outline_source $core_width $core_height]
 
 set cells {}
 set macros [sram_instances]
@@ -67,7 +68,9 @@ verdict [expr {$utilization <= $max_placed_utilization}] \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $max_placed_utilization}]]
 
 # MACROS
-verdict [expr {[llength $macros] == $field_columns * $field_pairs * 2}] "[llength $macros] macros placed"
+set header [header_macro]
+verdict [expr {[llength $macros] == $field_columns * $field_pairs * 2 + ($flow_level eq "vduc")}] \
+  "[llength $macros] macros placed[expr {$header ne "" ? ", the header macro among them" : ""}]"
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set off_grid 0
 set facing 0
@@ -132,7 +135,9 @@ set west_end [lindex [lsort -real -unique [lmap inst $macros {lindex [box_um [$i
 set east_start [lindex [lsort -real -unique [lmap inst $macros {lindex [box_um [$inst getBBox]] 0}]] end]
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  lappend keep_outs [list $west_end $y0 $east_start $y1]
+  if {$inst ne $header} {
+    lappend keep_outs [list $west_end $y0 $east_start $y1]
+  }
 }
 set near_field [list [expr {$field_llx - $macro_halo}] [expr {$field_lly - $macro_halo}] \
   [expr {$field_urx + $macro_halo}] [expr {$field_ury + $macro_halo}]]
@@ -166,6 +171,9 @@ foreach inst $macros {
     if {abs($y1 - $d0) < 1.0 || abs($y0 - $d1) < 1.0} {
       set channel_box [list $field_llx $d0 $field_urx $d1]
     }
+  }
+  if {$inst eq $header} {
+    set channel_box [header_channel]
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

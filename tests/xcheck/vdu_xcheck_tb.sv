@@ -8,7 +8,11 @@ module vdu_xcheck_tb;
   localparam int  RESET_CYCLES = 4;
   localparam int  CHECK_CYCLES = 200;
   localparam int  IDLE_CYCLES = 40;
+`ifdef VDU_HQ_MACRO
+  localparam int  MACROS = 13;            // the derivative's header queue macro too
+`else
   localparam int  MACROS = 12;
+`endif
   localparam int  CFG_CHAIN = 15;        // the one chain on cfg_clk
 
   // PORTS
