@@ -15,7 +15,7 @@ set_thread_count $::env(LAYOUT_THREADS)
 
 # FLOORPLAN
 set core_size [dict get {vdu {2735.04 1504.44} vdu175 {2735.04 1504.44} vduc {2493.12 1368.36}} \
-  $flow_level]                           ;# um: release 1.0's outline, and the derivative's trial outline
+  $flow_level]                           ;# um: release 1.0's outline, and the derivative's from its RTL freeze
 set site CoreSite
 set row_height 3.78
 set core_margin_x 10.08                  ;# 21 Metal2 pitches

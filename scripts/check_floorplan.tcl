@@ -45,7 +45,7 @@ set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
   [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
 lassign $core_size core_width core_height
-set outline_source [dict get {vdu "release 1.0" vdu175 "release 1.0" vduc "trial outline"} $flow_level]
+set outline_source [dict get {vdu "release 1.0" vdu175 "release 1.0" vduc "VDU-C at RTL freeze"} $flow_level]
 verdict [expr {abs($core_urx - $core_llx - $core_width) < 0.005 && abs($core_ury - $core_lly - $core_height) < 0.005}] \
   [format "core %.2f x %.2f um, die aspect %.3f (%s: core %.2f x %.2f um)" [expr {$core_urx - $core_llx}] \
     [expr {$core_ury - $core_lly}] [expr {$die_width / $die_height}] $outline_source $core_width $core_height]
