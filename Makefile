@@ -35,6 +35,7 @@ ECO_DIR := $(GRADE_DIR)/eco
 include tools/synth.mk
 include tools/layout.mk
 include tools/check_sim.mk
+include tests/vduc/compare.mk
 
 OPENROAD ?= openroad
 SIGNOFF_EARLY_DIR := $(GRADE_DIR)/signoff_early
@@ -237,14 +238,16 @@ signoff-grade: gds eco-gds
 # CONTINUOUS INTEGRATION
 # The 150 MHz grade to GDS with its ECO, and beside it, on cores of its own, the 175 MHz grade's
 # function checks, the ECO's RTL and blanking runs on it, and its flow through placement with the
-# placed checks and the early sign-off, then the 150 MHz grade's function checks. Each half's
-# targets run in order.
+# placed checks and the early sign-off, then the 150 MHz grade's function checks and the
+# derivative's function checks and flow through placement. Each half's targets run in order.
 CI_150 := eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
 	scan-shift-fails x-check x-check-fails early gds check-route equiv-routed eco-bench eco \
 	eco-check-route eco-gds
 CI_150_LAST := eco-equiv-routed eco-scan-shift check-masks
 CI_175 := function eco-function place check-slack check-floorplan early eco-bench
 CI_175_CPUS ?= 8-14
+CI_VDUC := function vduc-compare vduc-flag-fails vduc-compare-fails place check-slack check-floorplan \
+	check-floorplan-fails early
 
 .PHONY: ci-150 ci-175
 
@@ -257,10 +260,13 @@ ci-150:
 	$(MAKE) -j 1 GRADE=150 $(CI_150)
 	$(MAKE) -j 3 GRADE=150 MASK_CPUS=$(CI_175_CPUS) MASK_THREADS=4 $(CI_150_LAST)
 
-# The 150 MHz grade's function checks follow the 175 MHz half, which ends well before the other.
+# The 150 MHz grade's function checks and the derivative's follow the 175 MHz half: the
+# derivative's function checks with its comparison runs and failing copies, and its flow through
+# placement with the placed checks and the early sign-off.
 ci-175:
 	$(MAKE) -j 1 GRADE=175 LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_175)
 	$(MAKE) -j 1 GRADE=150 function
+	$(MAKE) -j 1 GRADE=vduc LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_VDUC)
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SIGNOFF_EARLY_DIR)
