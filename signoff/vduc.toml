@@ -22,6 +22,10 @@ modes = ["func"]
 input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
 
+# The header macro writes its entries' bits 31:20 as zero (A_DIN tied low) and leaves
+# A_DOUT[31:20] open, since an entry is 20 bits wide. The structure check lists unread
+# inputs of the block, not open macro outputs, and passes on both revisions with no
+# [[allow]] entry for them; the equivalence and register checks compare the macro at its pins.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
