@@ -10,7 +10,8 @@ G-1 to G-7 from a review of the grade's register plan after its trial) was
 reviewed the same way before any RTL change; rows whose run of the grade is
 still to be made are marked open. The plan of the spare cells and the
 metal-only ECO (rows DR-15 to DR-19) was reviewed the same way before its
-flow stages were written. Every
+flow stages were written, and so was the plan of the compact derivative
+VDU-C (rows DR-20 to DR-23) before its RTL. Every
 fault that was shown with a failing case is listed below with its fix and
 the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
 testbench, and runs/ holds the flow records.
@@ -410,3 +411,51 @@ testbench, and runs/ holds the flow records.
        the read-back room that a trial metal-only ECO on it needed.
      - trial metal-only ECO on each grade's spare base and the clock check's
        room at ``rdata_hold`` (``runs/spares.rst``)
+   * - DR-20
+     - The smaller outline comes out of the region east of the mouth, where
+       the lanes sit: at the derived die the same lane cells would fill it to
+       about 75%, in the bands with the routing hot spots and the thinnest
+       timing class, while the base's exclusive queue fences would keep them
+       out of the strips that the queue frees.
+     - serious
+     - The derivative has no queue fences. Lanes 0 and 3 also start from the
+       strips north and south of the field, and the placer spreads lane and
+       mouth cells into them. Each region's fill at global placement is
+       recorded beside the 150 MHz grade's, and a lane region above about
+       70% or overflow that the 150 MHz grade does not have calls for a
+       redrawn floorplan first.
+     - region fill at global placement and global-route overflow of the
+       derivative beside the 150 MHz grade's, and its placed timing
+       (``runs/derivative.rst``)
+   * - DR-21
+     - With writes first, header beats in every cycle starve the head read
+       after a slot release, and the next detection starts with the previous
+       header in the capture register. A check that a slot was written before
+       it loads cannot see this.
+     - serious
+     - Reads have priority. A header waits in the write register, and a newer
+       one replaces it. A flag on the capture register, set by a head read
+       issued after the head slot's last write and cleared by a pointer move
+       or a write to the head slot, must be set at every first-pass start.
+     - the flag's assertion in the RTL; the ``dr21`` run (forty header beats
+       across a slot release with a detection queued); the cycle-by-cycle
+       comparison with the 150 MHz RTL (``make vduc-compare``); a writes-first
+       copy that must fail (``make vduc-flag-fails``)
+   * - DR-22
+     - Without thinned queue strips the 240 µm spare grid covers about
+       2.3 mm² of the smaller core, and the spares come to about 1.09% of
+       the derivative's cell area.
+     - minor
+     - The generic grid's pitch is 260 µm on the derivative, and the zones
+       keep their sizes.
+     - the spares stage's record of the derivative's base (count, area and
+       share by zone, ``runs/derivative.rst``)
+   * - DR-23
+     - The plan's estimates put the queue at a fifth of the registers and the
+       derivative near 95,000 cells, while the queue holds 5,472 of 16,323
+       flops and 256 of 322 clock gates, about 9,500 cells at synthesis.
+     - minor
+     - The estimates were restated to 92,000 to 93,000 cells, and the
+       derivative's cell ceiling is twice 93,000.
+     - the derivative's trial synthesis by unit beside the 150 MHz grade's
+       (``runs/derivative.rst``)

@@ -28,6 +28,29 @@ south    none, the edge is clear for the neighbour
 The block routes its signals on Metal1 to Metal5 only. Port functions are
 given in *VDU interface*.
 
+Pins of VDU-C
+-------------
+
+The compact derivative VDU-C needs a slot of 2513.28 × 1391.04 µm (die),
+against 2755.20 × 1527.12 µm for the 150 and 175 MHz grades. Its pins keep
+the edges, order and groups of release 1.2 and move with the smaller edges
+by one rule:
+
+- West pins keep their height above the lowest macro channel, so that they
+  still face the channel mouths. The field stands 15.12 µm higher in the
+  derivative, and so do they (``det_data[63:0]``, ``det_valid``,
+  ``det_ready`` and ``det_first`` from 780.78 to 1134.42 µm).
+- East pins keep their offset from the middle of the east edge, 68.04 µm
+  lower than in release 1.2 (``res_data[63:0]`` from 496.02 to 698.46 µm,
+  ``res_ready`` at 814.38 µm and ``res_valid`` at 895.02 µm).
+- North pins keep their offset from the middle of the north edge,
+  120.96 µm further west, except those within 400 µm of a corner, which keep
+  their distance from that corner (the ``scan_in`` pins at the two ends).
+
+Each shift is a whole number of track pitches, so every pin stays on its
+routing track. The derivative's LEF gives the positions once its outline is
+final.
+
 
 Clocks
 ======

@@ -1013,3 +1013,155 @@ metal-only ECO on each grade's spare base took there (1.75 and 1.06 ns). At
 decode, which runs under the crossing's maximum delay of one ``clk`` period.
 The routed repair keeps the room, and the clock check reads it on the routed
 base. The runs are in the record *Spare cells and the metal-only ECO, 2.1*.
+
+
+Compact derivative VDU-C
+========================
+
+A second SoC takes the unit at 150 MHz with the same function, ports, timing
+and testbench in a smaller slot. The derivative VDU-C keeps the header queue
+in a thirteenth RM_IHPSG13_1P_256x32_c2_bm_bist instead of 5,472 flops, 256
+clock gates and a 20-bit read multiplexer. The define ``VDU_HQ_MACRO``
+selects its RTL, the level is ``vduc`` (``make GRADE=vduc``), and every other
+build is unchanged by it. Clocks, modes, port budgets, the register port,
+scan shift and the cycle budgets are those of the 150 MHz grade.
+
+Header macro
+------------
+
+The header macro is the channel store's macro behind the same
+``vdu_sram_256x32`` wrapper, with the same ties, so one macro kind, one timing
+model and one pin plan serve all thirteen. The slot number is the address.
+An entry uses bits 19:0 (``{nd_code, k, range}``). Bits 31:20 are written as
+zero and their outputs are left open. As at a channel macro, the inputs come
+from registers (``macro_men``, ``macro_wen``, ``macro_ren``, ``macro_addr``
+and ``macro_din``), each DOUT bit in use goes straight into a capture flop
+placed at its pin, an address or data input that fails hold gets a delay
+cell, and A_CLK leads the registers by the lead of the section Memories.
+
+Reads and writes
+----------------
+
+A macro gives data only for an address that it was asked for, while the flop
+queue's read data followed the read pointer in every cycle. The header queue
+therefore reads the head entry itself:
+
+- when the read pointer moves (a slot release);
+- in the cycle after a header is written to the slot under the pointer.
+
+Reads have priority, as in the channel store. A header waits in the write
+register (the ingress's header register, held until the next header, with a
+waiting flag) while a read uses the macro, and a newer header replaces a
+waiting one, because every header goes to the same slot until a commit. A
+read is never issued in the cycle after a read, so a header waits at most
+one cycle and a run of headers in every cycle cannot hold off the head read.
+A read owed in that cycle is issued in the next one.
+
+Counted from the cycle ``W`` in which the ingress asserts its header write:
+
+======================================  ==============  ===============
+step                                    no wait         one cycle wait
+======================================  ==============  ===============
+write request in the macro's inputs     edge W+1        edge W+2
+write in the macro                      edge W+2        edge W+3
+head read requested                     cycle W+1       cycle W+2
+read in the macro                       edge W+3        edge W+4
+capture register loaded                 edge W+4        edge W+5
+======================================  ==============  ===============
+
+The earliest first-pass start of that slot is cycle ``W+5``, when the commit
+of its sixth channel beat meets an empty queue, and the slot registers take
+``read_data`` at the end of it. One cycle of waiting still fits, so every
+slot starts with the same header and in the same cycle as from the flop
+queue. No register is added on a detection's path: the request and capture
+registers lie on the header's path, which runs beside the channel beats, and
+the latency budget of the section Latency budget stands unchanged at 73 to
+85 cycles at four lanes and 105 to 117 at two.
+
+The flag ``head_valid`` of the capture register says that it holds the head
+slot's last header. A head read issued with no header for the head slot
+arriving or waiting sets it when its data is captured. A pointer move or a
+header for the head slot clears it, also for a read still on its way. The
+flag must be set at every first-pass start, and an assertion in the RTL
+checks it in the cycle after each one. Nothing in the design reads the flag,
+so synthesis removes it.
+
+Verification
+------------
+
+The locked testbench runs unchanged on the derivative at four and two lanes.
+A comparison runs every run of the locked testbench, random back-pressure
+and a run of forty header beats in a row across a slot release while a
+detection is queued, once on the 150 MHz RTL and once with ``VDU_HQ_MACRO``,
+and requires the same result beats in the same cycles. A copy of the
+derivative's header queue that gives writes priority must fail the flag's
+assertion on that header run.
+
+Floorplan of the derivative
+---------------------------
+
+The twelve channel macros keep their field (two columns of three facing
+pairs, 863.28 × 942.68 µm, 100 µm in from the west core edge). The header
+macro stands south of the east column, mirrored (MX) so that its pins face
+up to the back of the column's lowest macro across a one-sided channel of
+eleven rows (41.58 µm). The field with the header macro is centred north to
+south. Write data reaches the header channel at its west mouth, and the read
+data leaves at its east mouth beside the sequencer. The header queue's cells
+are fenced in that channel, and its registers and clock gates hang on a clock
+branch of their own at the channel's east end, as a channel's do. The header
+macro's A_CLK takes its own buffer in the middle of its channel, fed from the
+field's centre buffer with the other twelve.
+
+The strips north, south and west of the field carry no queue fences. The
+outer lanes start from their bands and from the strip on their side (lane 0
+north, lane 3 south beside the header macro), and the placer spreads them and
+the mouth units into the strips. The mouth and ingress fences, the fold
+selector and egress at the centre of the east edge and the register port
+front end at the centre of the north edge are as in the 150 MHz grade. Each
+region's fill at global placement is recorded beside the 150 MHz grade's,
+and a lane region above about 70%, or global-route overflow that the 150 MHz
+grade does not have, calls for a redrawn floorplan before any larger outline.
+
+Outline of the derivative
+-------------------------
+
+The outline follows the rule of the section Floorplan: standard cells with
+every flop at its scan flop's area and the thirteen macros fill 62% of the
+core, and the die, with the 10.08 µm and 11.34 µm core margins, is 1.8:1.
+The core width is a whole number of Metal2 pitch pairs and the core height a
+whole number of row pairs, so that the pins' rule below keeps them on their
+tracks::
+
+    standard cells with scan flops              = 1.471 mm²
+    macros       13 × 416.64 × 118.78 µm        = 0.643 mm²
+    core area    (1.471 + 0.643) / 0.62         = 3.410 mm²
+    core         2493.12 × 1368.36 µm           = 3.411 mm², 62.0%
+    die          2513.28 × 1391.04 µm           = 3.496 mm², 1.807:1
+
+That die is 16.9% smaller than the 150 MHz grade's (4.208 mm²).
+
+The derivative's RTL is frozen at commit cc34b64, since its first full pass
+called for no RTL change. The trial netlist is therefore the freeze's, and
+the outline above is the derivative's: die 2513.28 × 1391.04 µm
+(3,496,073 µm², 1.807:1), core 2493.12 × 1368.36 µm, core margins 10.08 µm
+east and west and 11.34 µm north and south, 62.0% at freeze. A later RTL
+change of the derivative needs a reason from a report, a review or a failing
+test.
+
+Pins of the derivative
+----------------------
+
+Pins keep release 1.2's edges, order and groups. West pins keep their height
+above the lowest channel, so that they still face the channel mouths. East
+and north pins keep their offset from the middle of their edge, except pins
+within 400 µm of a corner, which keep their distance from that corner. Every
+shift is a whole number of track pitches. *VDU integration notes*, section
+Pins, gives the positions that follow for the SoC.
+
+Spares of the derivative
+------------------------
+
+The spares keep their kinds, mix, tie scheme and dense zones. The generic
+grid's pitch widens to 260 µm, so that all spares stay within 1% of the
+derivative's standard-cell area. The header channel, like the channels, takes
+no grid cluster.

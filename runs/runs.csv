@@ -60,3 +60,8 @@ grade-spare-eco-2,4c7c452 (unchanged through 4991524),GDS,+0.093,0.000,+0.062,0,
 spare-ci-2,7218d23,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 17 min 17 s with nothing else running; the 150 MHz function checks now follow the 175 MHz half"
 release-2.1,fd4466a,GDS,+0.093,0.000,+0.063,0,0,2170338,"spare-route-1, spare-eco-1, grade-spare-route-2 and grade-spare-eco-2 rebuilt byte for byte from a clean clone (synthesis netlists as release 2.0): make signoff whole passes for vdu-base, vdu-eco, vdu175-base and vdu175-eco with all own checks, the views of all four and their failing copies, and the mask comparison with its failing copy on both grades (2 h 24 min); signoff --release PASS for all four (19 to 22 min each)"
 spare-ci-3,e50a46d,placement (grade) and GDS (150 MHz),,,,,,,"make ci from a clean clone after the release 2.1 records and the hidden-path views check: rc 0 in 16 min 21 s with nothing else running"
+vduc-synth-1,cc34b64,synthesis,-0.800,,,,,1957212,"VDU-C: 91,514 cells (91,501 standard cells), 10,910 registers, 69 clock gates, 13 macros; header queue 79 cells and 55 registers in place of 10,679 and 5,472; timing of the synthesis estimate, ideal clocks"
+vduc-place-1,231a088,placement,+0.307,0.000,,,,2204734,"VDU-C at the trial outline 2513.28 x 1391.04 um (62.0%); first floorplan held: lane region 66.0% at global placement (150 MHz 63.1%), bands at most 68.1%; floorplan check and early sign-off pass; 64.6% placed"
+vduc-route-1,231a088,GDS,+0.091,0.000,+0.057,0,0,1633626,"VDU-C base with 708 spares (0.83%); global route 184 tracks over the adjusted capacity in 162 gcells, all with free tracks; clock skew 0.211 ns, macro lead 0.762 to 0.837 ns; signoff vduc-base: 31 checks passed and record failed for want of recorded figures, then --record: SIGNOFF PASS, 31 checks; 153.88 mW"
+vduc-eco-1,231a088,GDS,+0.091,0.000,+0.058,0,0,1633626,"VDU-C metal-only ECO: 96 spares used, 0 cells added, moved, resized or removed; 254 nets rerouted by the stage, 266 by the sign-off; masks Via1-Via4 and Metal2-Metal5; signoff vduc-eco --record: SIGNOFF PASS, 31 checks; 153.96 mW; read-back room 2.321 ns in the base"
+verify-2.1,231a088,GDS (both grades),,,,,,,"clean clone with the derivative: 150 MHz and 175 MHz netlists, base and ECO DEFs equal release 2.1 byte for byte"

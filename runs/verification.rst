@@ -319,3 +319,55 @@ Open points
 - The bench does not hold a clearing write to a counter through a port
   reset. Such a request can be served before the reset and again after it,
   and *VDU interface* does not say whether that counts as serving it once.
+
+
+Compact derivative VDU-C
+========================
+
+The sign-off's function checks on ``vduc-base`` (RTL of commit cc34b64 with
+``VDU_HQ_MACRO``) pass with lines at 100% and branches at 99.71% (the two
+``test_mode`` arms of the reset synchronizer, as in the 150 MHz grade), and
+mutants at 93.3% (28 of 30) and 90% of the control ones (18 of 20). Our own
+bench (``tests/vduc/vduc_compare_tb.sv``) also runs under coverage and
+mutants, built from the ports alone, because the mutants' netlist is
+flattened and has no inner names. It kills nothing more in this draw. The
+four survivors change nothing at the ports, and each gets a test in our own
+bench in the simulator, with probes, and a copy in ``tests/cases/`` that the
+test fails (``make vduc-flag-fails``):
+
+===============================================  ==============================================  =====================================
+survivor                                         what it changes                                 test that fails on its copy
+===============================================  ==============================================  =====================================
+``vdu_header_queue.sv:57``, ``capture_enable``   the capture register reloads in every cycle,    the head flag falls only at a pointer
+stuck at 1                                       from a DOUT that holds between reads; only      move or a header for the head slot
+                                                 the flag sees it                                (``hq_capture_always``)
+``vdu_header_queue.sv:52``, the read request     the macro is read in every other cycle; the     macro reads at most pointer moves
+stuck at 1                                       reads return the head slot's latest data        plus headers at the head slot
+                                                                                                 (``hq_read_always``: 3,969 reads
+                                                                                                 against 216)
+``vdu_peak_tracker.sv:40``, lane 3               lane 3's tracker also loads in idle cycles;     each lane's tracker takes exactly 32
+``square_valid`` stuck at 1                      the frame's bin 0 resets the peak, and only     bins a pass (``lane3_square_valid``)
+                                                 lane 0's ``peak_valid`` is read
+``vdu_fft_butterfly.sv:72``, lane 1 stage 5      extra valid words around a frame, with the      each lane's FFT gives exactly 32 bins
+``line_valid`` stuck at 1                        same idle loads in lane 1's tracker             a pass (``lane1_line_valid``)
+===============================================  ==============================================  =====================================
+
+The two lane copies approximate their mutants: the lane 3 copy forces the
+tracker's input valid high, and the lane 1 copy adds a parameter through the
+FFT. The sign-off's own figures keep the four survivors, since its mutant
+check sees only the ports.
+
+Open points of the derivative:
+
+- Our bench's probe build runs in the simulator only. In Verilator its
+  read-count rule fails on the DR-21 run (10 reads for 9 causes), because
+  Verilator samples the inner signals one cycle apart. The port-only build
+  passes in both.
+- The read-count rule bounds the whole run, so it catches many extra reads
+  but not a single one.
+- The random runs reach the write register's hazards rarely (11 to 22 waits
+  and 25 or 26 headers at the head slot a run). The ``head`` and ``dr21``
+  runs aim at them.
+- The locked testbench's ``+seed`` hardly changes its stimulus in the
+  simulator; its workload runs with seeds 1 and 5 gave the same result words
+  one cycle apart.

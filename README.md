@@ -27,6 +27,11 @@ and outline. It is built from the same RTL with the define `VDU_175`
 Its figures are in the section *Speed grade VDU-175* below; it is released
 as release 2.0.
 
+A compact derivative, VDU-C, keeps the header queue in a thirteenth SRAM for
+a smaller slot, with the define `VDU_HQ_MACRO` (`make ... GRADE=vduc`). It
+is work in progress: its RTL is frozen and its first full pass is recorded
+in the section *Compact derivative VDU-C* below.
+
 ![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
 
 ![Placed cells of the routed base coloured by unit, spare cells in red, macros outlined, placement fences in grey](doc/vdu_units.png)
@@ -343,6 +348,85 @@ Deliverables of the grade come from `make views GRADE=175 VARIANT=base` and
 `VARIANT=eco`, in `build/vdu175/views/base/` and `build/vdu175/views/eco/`,
 with the same files as the 150 MHz grade's.
 
+## Compact derivative VDU-C (work in progress)
+
+A second SoC takes the unit at 150 MHz with the same function, ports and
+timing in a smaller slot. The derivative VDU-C keeps the header queue in a
+thirteenth RM_IHPSG13_1P_256x32_c2_bm_bist instead of 5,472 flops, behind the
+define `VDU_HQ_MACRO` (`make ... GRADE=vduc`, results in `build/vduc/`,
+sign-off configuration `signoff/vduc.toml` with `vduc-base` and `vduc-eco`).
+Without the define every other build gives release 2.1's netlists and
+layouts byte for byte. The specification's section *Compact derivative
+VDU-C* describes it, and `runs/derivative.rst` records its runs.
+
+Its RTL is frozen at commit cc34b64. The outline, fixed at that freeze from
+the synthesized netlist with scan flops by the specification's rule (62% of
+the core, 1.8:1), is a die of 2513.28 x 1391.04 um (3,496,073 um2, 1.807:1)
+with a core of 2493.12 x 1368.36 um, core margins of 10.08 um east and west
+and 11.34 um north and south, and 62.0% utilization at freeze. That is 16.9%
+smaller than the 150 MHz grade's die. The outline's goal is not yet in the
+locked limits.
+
+![Placed cells of the derivative's routed base coloured by unit, spare cells in red: the header macro below the east column with its channel, the strips north and south of the field taken by lanes 0 and 3](doc/vduc_units.png)
+
+![Routed base of the derivative](doc/vduc_routed.png)
+
+![Gcell usage of the derivative's own global route](doc/vduc_congestion.png)
+
+The pictures are the first full pass, run vduc-route-1 (flow of commit
+231a088), drawn by `make picture GRADE=vduc`. Its global route ends 162
+gcell edges over the adjusted capacity by 184 tracks, all with free tracks
+(the 150 MHz grade: 2,042 edges by 3,104 tracks), and the detailed route
+leaves no marker.
+
+| figure | 150 MHz base, release 2.1 | VDU-C base, vduc-route-1 | VDU-C ECO, vduc-eco-1 |
+|---|---|---|---|
+| standard cells synthesized (sign-off's count) | 102,061 | 91,501 | 92,230 |
+| setup at the slow corner / hold at the fast corner | +0.451 / +0.057 ns | +0.091 / +0.057 ns | +0.091 / +0.058 ns |
+| power on the workload | 151.58 mW | 153.88 mW | 153.96 mW |
+| leakage | 28.35 uW | 22.59 uW | |
+| cell area | 2,087,460 um2 | 1,633,626 um2 | 1,633,626 um2 |
+| clock skew at the slow corner (clock check), plan 0.3 ns | 0.274 ns (1.2) | 0.211 ns | 0.212 ns |
+| spares | 1,012 (0.88% of cells) | 708 (0.83%) | 96 used, 0 cells added or moved, 266 nets rerouted by the sign-off's count (254 by the stage's) |
+| masks that the ECO changes | Via1 to Via4, Metal2 to Metal5 | | Via1 to Via4, Metal2 to Metal5 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff run signoff/vduc.toml --record`, 31 checks) | SIGNOFF PASS (`signoff run signoff/vduc.toml -D variant=eco --record`, 31 checks) |
+
+Closed for the derivative:
+
+- RTL of the header queue in its macro, reads first, with the head flag and
+  its assertion; the locked testbench passes on it at four and two lanes, and
+  every run of it, random back-pressure and the header run across a slot
+  release give the 150 MHz RTL's result beats in the same cycles (`make
+  vduc-compare`); a writes-first copy fails the assertion (`make
+  vduc-flag-fails`).
+- Trial synthesis by unit, the outline by the rule, a designed floorplan whose
+  lane regions stay under 70% at global placement with less global-route
+  overflow than the 150 MHz grade, placed timing +0.307 ns, the floorplan
+  check and the early sign-off on the placed design.
+- First full pass: scan through sixteen chains, the clock tree with the lead
+  for all thirteen macros, detailed routing, GDS, the metal-only ECO on the
+  derivative's spares, our own clock, router, scan, four-state, equivalence
+  and mask checks on both revisions.
+
+Open for the derivative:
+
+- Power is 2.3 mW above the 150 MHz grade's, where the plan expected a
+  little less: the registers and clock tree take 4.2 mW less and the logic and
+  repeaters 7.0 mW more, most likely the lanes that now reach into the
+  strips; not yet measured by unit.
+- The lane datapath keeps +0.091 ns at the slow corner, against +0.451 ns in
+  the 150 MHz grade.
+- Both revisions pass the sign-off (SIGNOFF PASS, figures in
+  `runs/signoff.csv`) on the first full pass of commit 231a088, but the
+  derivative is not released: its outline is not yet a locked goal, its
+  views are not built, `make signoff` does not yet include it, and its
+  release bar (`--release`) has not been run.
+- The sign-off's mutant check keeps four survivors, which change nothing at
+  the ports; our own bench fails each on a copy in the simulator
+  (`runs/verification.rst`).
+- The outline's goal joins the locked limits at the next step, and the
+  derivative's views and release 3.0 follow.
+
 ## Building and testing
 
 The test command is `make ci`. It runs two halves side by side, each on
@@ -359,7 +443,12 @@ FFT unit test and the testbench at two lanes with the define, the grade's
 flow through placement with the placed-slack and floorplan checks, its early
 sign-off, and the blanking runs on the grade, and then the 150 MHz grade's
 function checks on the base RTL (the sign-off's bench, coverage and mutants),
-the model's self-test, the FFT unit test and the testbench at two lanes. `make signoff` rebuilds both
+the model's self-test, the FFT unit test and the testbench at two lanes, and
+last the derivative's: the sign-off's bench, coverage and mutants with the
+define, the model's self-test, the FFT unit test and the testbench at two
+lanes, the comparison with the 150 MHz RTL and its failing copies, and the
+derivative's flow through placement with the placed-slack and floorplan
+checks and the early sign-off. `make signoff` rebuilds both
 revisions of each grade to GDS, runs the whole sign-off on each and then our
 own clock, routing, scan and reset checks, and builds and checks the views of
 both revisions; its ECO checks include the mask comparison and its failing
@@ -370,8 +459,11 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
 `make eco-checks`, `make check-masks`, `make views VARIANT=base|eco`, `make check-views`,
 `make picture`, `make early`, `make check-floorplan`, `make check-clock`,
-`make equiv`. Each takes `GRADE=175` for the 175 MHz grade. Results go to
-`build/`, and the grade's to `build/vdu175/`.
+`make equiv`. Each takes `GRADE=175` for the 175 MHz grade and `GRADE=vduc`
+for the derivative. Results go to `build/`, the grade's to `build/vdu175/`
+and the derivative's to `build/vduc/`. `make vduc-compare`,
+`make vduc-flag-fails` and `make vduc-compare-fails` run the derivative's
+comparison with the 150 MHz RTL and its failing copies.
 
 The project needs these installed tools:
 
