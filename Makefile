@@ -104,10 +104,11 @@ check_floorplan = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) CHEC
 check-floorplan: $(LAYOUT_DIR)/detail_place.odb
 	$(call check_floorplan,$(LAYOUT_DIR)/detail_place.def)
 
-# A copy of the placed DEF with det_valid moved to the middle of the south edge must fail.
+# A copy of the placed DEF with det_valid moved to the middle of the south edge must fail. The
+# derivative places its pins one by one, so they are FIXED where the grades' are PLACED.
 check-floorplan-fails: $(LAYOUT_DIR)/detail_place.odb
 	@mkdir -p $(CHECK_DIR)
-	awk '/^ *- det_valid /{pin = 1} pin && /PLACED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( 1000000 360 )"); pin = 0} {print}' \
+	awk '/^ *- det_valid /{pin = 1} pin && /PLACED|FIXED/{sub(/\( [0-9-]+ [0-9-]+ \)/, "( 1000000 360 )"); pin = 0} {print}' \
 	  $(LAYOUT_DIR)/detail_place.def > $(CHECK_DIR)/pin_south.def
 	@if $(call check_floorplan,$(CHECK_DIR)/pin_south.def) > $(CHECK_DIR)/pin_south.log 2>&1; then \
 	  echo "the floorplan check passed a DEF with a pin on the south edge"; exit 1; fi
@@ -236,16 +237,17 @@ signoff-grade: gds eco-gds
 	if [ $$status != 0 ]; then echo "make signoff: a step above failed"; fi; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The 150 MHz grade to GDS with its ECO, and beside it, on cores of its own, the 175 MHz grade's
-# function checks, the ECO's RTL and blanking runs on it, and its flow through placement with the
-# placed checks and the early sign-off, then the 150 MHz grade's function checks and the
-# derivative's function checks and flow through placement. Each half's targets run in order.
+# The 150 MHz grade to GDS with its ECO and then its function checks, and beside it, on cores of
+# its own, the 175 MHz grade's function checks, the ECO's RTL and blanking runs on it, and its
+# flow through placement with the placed checks and the early sign-off, then the derivative's
+# function checks and flow through placement. Each half's targets run in order.
 CI_150 := eco-function docs place check-slack check-floorplan check-floorplan-fails scan-shift \
 	scan-shift-fails x-check x-check-fails early gds check-route equiv-routed eco-bench eco \
 	eco-check-route eco-gds
 CI_150_LAST := eco-equiv-routed eco-scan-shift check-masks
 CI_175 := function eco-function place check-slack check-floorplan early eco-bench
 CI_175_CPUS ?= 8-14
+CI_150_MASK_CPUS ?= 4-7
 CI_VDUC := function vduc-compare vduc-flag-fails vduc-compare-fails place check-slack check-floorplan \
 	check-floorplan-fails early
 
@@ -254,18 +256,18 @@ CI_VDUC := function vduc-compare vduc-flag-fails vduc-compare-fails place check-
 ci:
 	$(MAKE) -j 2 ci-150 ci-175
 
-# The ECO's last checks run side by side at the end, the mask comparison on the 175 MHz grade's
-# cores, which are free by then.
+# The ECO's last checks run side by side at the end, the mask comparison on this half's cores,
+# and then the 150 MHz grade's function checks.
 ci-150:
 	$(MAKE) -j 1 GRADE=150 $(CI_150)
-	$(MAKE) -j 3 GRADE=150 MASK_CPUS=$(CI_175_CPUS) MASK_THREADS=4 $(CI_150_LAST)
+	$(MAKE) -j 3 GRADE=150 MASK_CPUS=$(CI_150_MASK_CPUS) MASK_THREADS=4 $(CI_150_LAST)
+	$(MAKE) -j 1 GRADE=150 function
 
-# The 150 MHz grade's function checks and the derivative's follow the 175 MHz half: the
-# derivative's function checks with its comparison runs and failing copies, and its flow through
-# placement with the placed checks and the early sign-off.
+# The derivative follows the 175 MHz grade on the same cores: its function checks with its
+# comparison runs and failing copies, and its flow through placement with the placed checks and
+# the early sign-off.
 ci-175:
 	$(MAKE) -j 1 GRADE=175 LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_175)
-	$(MAKE) -j 1 GRADE=150 function
 	$(MAKE) -j 1 GRADE=vduc LAYOUT_CPUS=$(CI_175_CPUS) LAYOUT_THREADS=6 $(CI_VDUC)
 
 clean:
