@@ -436,24 +436,25 @@ floorplan, scan shift and reset checks, the early sign-off of the placed
 design, the flow on to the GDS with the router and routed-slack checks, the
 equivalence check of the routed netlist, and then the ECO revision's blanking
 runs, the metal-only ECO stage on the base's spares, its router check,
-equivalence check, GDS and scan check, and the comparison of its GDS with
-the base's layer by layer. The 175 MHz half runs
-the sign-off's bench on the grade's RTL at 5.714 ns for both revisions, the
-FFT unit test and the testbench at two lanes with the define, the grade's
-flow through placement with the placed-slack and floorplan checks, its early
-sign-off, and the blanking runs on the grade, and then the 150 MHz grade's
-function checks on the base RTL (the sign-off's bench, coverage and mutants),
-the model's self-test, the FFT unit test and the testbench at two lanes, and
-last the derivative's: the sign-off's bench, coverage and mutants with the
-define, the model's self-test, the FFT unit test and the testbench at two
-lanes, the comparison with the 150 MHz RTL and its failing copies, and the
-derivative's flow through placement with the placed-slack and floorplan
-checks and the early sign-off. `make signoff` rebuilds both
+equivalence check, GDS and scan check, the comparison of its GDS with
+the base's layer by layer, and last the 150 MHz grade's function checks on
+the base RTL (the sign-off's bench, coverage and mutants), the model's
+self-test, the FFT unit test and the testbench at two lanes. The other half
+runs the sign-off's bench on the 175 MHz grade's RTL at 5.714 ns for both
+revisions, the FFT unit test and the testbench at two lanes with the define,
+the grade's flow through placement with the placed-slack and floorplan
+checks, its early sign-off, and the blanking runs on the grade, and then the
+derivative's: the sign-off's bench, coverage and mutants with its define,
+the model's self-test, the FFT unit test and the testbench at two lanes, the
+comparison with the 150 MHz RTL and its failing copies, and its flow through
+placement with the placed-slack and floorplan checks, the floorplan check's
+failing copy and the early sign-off. `make signoff` rebuilds both
 revisions of each grade to GDS, runs the whole sign-off on each and then our
 own clock, routing, scan and reset checks, and builds and checks the views of
 both revisions; its ECO checks include the mask comparison and its failing
 copy with one cell moved. `make signoff-grade GRADE=175` does the 175 MHz
-grade alone.
+grade alone. `make signoff` does not yet include the derivative, whose
+sign-off runs are recorded in `runs/derivative.rst`.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
