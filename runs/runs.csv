@@ -65,3 +65,5 @@ vduc-place-1,231a088,placement,+0.307,0.000,,,,2204734,"VDU-C at the trial outli
 vduc-route-1,231a088,GDS,+0.091,0.000,+0.057,0,0,1633626,"VDU-C base with 708 spares (0.83%); global route 184 tracks over the adjusted capacity in 162 gcells, all with free tracks; clock skew 0.211 ns, macro lead 0.762 to 0.837 ns; signoff vduc-base: 31 checks passed and record failed for want of recorded figures, then --record: SIGNOFF PASS, 31 checks; 153.88 mW"
 vduc-eco-1,231a088,GDS,+0.091,0.000,+0.058,0,0,1633626,"VDU-C metal-only ECO: 96 spares used, 0 cells added, moved, resized or removed; 254 nets rerouted by the stage, 266 by the sign-off; masks Via1-Via4 and Metal2-Metal5; signoff vduc-eco --record: SIGNOFF PASS, 31 checks; 153.96 mW; read-back room 2.321 ns in the base"
 verify-2.1,231a088,GDS (both grades),,,,,,,"clean clone with the derivative: 150 MHz and 175 MHz netlists, base and ECO DEFs equal release 2.1 byte for byte"
+vduc-ci-1,a0971da,placement (grade and derivative) and GDS (150 MHz),,,,,,,"make ci from a clean clone failed in the derivative's check-floorplan-fails: its pins are FIXED in the DEF and the failing copy only moved PLACED pins, so the check passed the copy; fixed in 59ea700"
+vduc-ci-2,59ea700,placement (grade and derivative) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 23 min 45 s with nothing else running; the derivative's function checks, comparison, failing copies and flow through placement follow the 175 MHz grade"
