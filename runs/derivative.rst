@@ -188,11 +188,17 @@ wire length                  7.52 m           6.46 m
 ===========================  ===============  ===============
 
 Power did not fall as the plan expected. The registers and the clock tree
-take 4.2 mW less, but the logic and repeaters take 7.0 mW more. The queue's
-entries were gated and quiet, while the lanes, whose nets toggle on every
-sample, now reach into the strips. We have not yet measured the lanes'
-wire length and switching power by unit, so that cause is a likely one, not
-a shown one. The cell area by kind (``scripts/area_classes.tcl``) is
+take 4.2 mW less, but the logic and repeaters take 7.0 mW more. Split at the
+mouth's east edge (x = 1133.36 um, ``scripts/power_where.py`` on each run's
+power table and final DEF), the logic and repeaters west of it, in the
+strips and the field, draw 10.86 mW (8.54 mW switching) against 0.97 mW in
+the 150 MHz grade, while east of it they fall only from 40.93 to 38.09 mW.
+The registers west of the line rise from 5.68 to 20.78 mW as lane registers
+move there. The queue's entries in the strips were gated and quiet, and the
+lane logic that took their place toggles on every sample over longer nets
+back to the rest of its lane. A floorplan that keeps more of the lanes east
+of the mouth, or a lane order that puts their quieter stages in the strips,
+is left for the derivative's closure. The cell area by kind (``scripts/area_classes.tcl``) is
 registers 694,431 um2, logic 682,976, repeaters 173,146, clock tree 43,156,
 ties 15,335, hold cells 9,809, clock gates 2,128 and spares 12,634.
 

@@ -412,8 +412,10 @@ Open for the derivative:
 
 - Power is 2.3 mW above the 150 MHz grade's, where the plan expected a
   little less: the registers and clock tree take 4.2 mW less and the logic and
-  repeaters 7.0 mW more, most likely the lanes that now reach into the
-  strips; not yet measured by unit.
+  repeaters 7.0 mW more. The lane logic that moved into the strips west of
+  the mouth draws 10.86 mW there against 0.97 mW of the queue in the 150 MHz
+  grade (`runs/derivative.rst`); the floorplan's answer is left for the
+  derivative's closure.
 - The lane datapath keeps +0.091 ns at the slow corner, against +0.451 ns in
   the 150 MHz grade.
 - Both revisions pass the sign-off (SIGNOFF PASS, figures in
