@@ -79,5 +79,9 @@ max = 32.0
 figure = "bench_max_latency_cycles"
 max = 93
 
-# The outline joins these limits at the derivative's RTL freeze: standard
-# cells with scan flops and the thirteen macros at 62% of the core, 1.8:1.
+# Outline fixed at the derivative's RTL freeze: standard cells with scan
+# flops and the thirteen macros at 62% of the core, die 2513.28 x 1391.04 um
+# (1.807:1).
+[[goal]]
+figure = "die_area_um2"
+max = 3496100
