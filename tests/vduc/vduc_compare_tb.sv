@@ -321,26 +321,53 @@ module vduc_compare_tb;
   end
 
   // HEADER QUEUE RULES
-  // The head flag falls only after a pointer move or a header for the head slot, and the macro
-  // is read no more often than pointer moves and head slot headers ask. Ports cannot show either:
-  // the macro holds its data across writes, so an extra read or capture gives the same beats.
+  // The head flag falls only after a pointer move or a header for the head slot, and every macro
+  // read follows a pointer move or head slot header of its own by one to three cycles. Ports
+  // cannot show either: the macro holds its data across writes, so an extra read or capture gives
+  // the same beats.
   int macro_reads = 0;
   int read_causes = 0;
+  int reads_uncaused = 0;
+  longint first_uncaused = 0;
 `ifdef VDUC_QUEUE_PROBES
+  localparam int READ_DELAY_MAX = 3;
   logic       flag_seen = 1'b0;
   bit         cause_seen = 0;
   logic [7:0] pointer_seen = '0;
+  longint     rule_cycle = 0;
+  longint     causes_open [$];
 
+  // A move and a head slot header in the same cycle are two causes, because the move's read is
+  // issued while the header waits. Nothing is counted before the bench is armed, because the
+  // pointer is unknown until the reset in a four-state simulator. The block keeps its own cycle
+  // count, because the other blocks at the edge may read the shared one before or after its step.
   always @(posedge clk) begin : queue_rules
-    bit cause;
-    cause = dut.read_slot !== pointer_seen ||
-            (dut.header_write === 1'b1 && dut.header_slot === dut.read_slot);
+    bit moved;
+    bit head_header;
+    rule_cycle++;
+    moved = armed && dut.read_slot !== pointer_seen;
+    head_header = armed && dut.header_write === 1'b1 && dut.header_slot === dut.read_slot;
     if (armed && flag_seen === 1'b1 && dut.u_header_queue.head_valid !== 1'b1 && !cause_seen)
       fail("head flag fell with no pointer move and no header for the head slot");
-    macro_reads += int'(dut.u_header_queue.macro_ren === 1'b1);
-    read_causes += int'(cause);
+
+    // each read takes the oldest cause still in reach
+    while (causes_open.size() != 0 && causes_open[0] < rule_cycle - READ_DELAY_MAX)
+      void'(causes_open.pop_front());
+    if (armed && dut.u_header_queue.macro_ren === 1'b1) begin
+      macro_reads++;
+      if (causes_open.size() != 0)
+        void'(causes_open.pop_front());
+      else if (reads_uncaused++ == 0)
+        first_uncaused = rule_cycle;
+    end
+    if (moved)
+      causes_open.push_back(rule_cycle);
+    if (head_header)
+      causes_open.push_back(rule_cycle);
+
+    read_causes += int'(moved) + int'(head_header);
     flag_seen = dut.u_header_queue.head_valid;
-    cause_seen = cause;
+    cause_seen = moved || head_header;
     pointer_seen = dut.read_slot;
   end
 `endif
@@ -428,10 +455,14 @@ module vduc_compare_tb;
 `ifdef VDUC_QUEUE_PROBES
     $display("header queue: %0d cycles a header waited, %0d replaced a waiting one, %0d head slot writes, %0d first passes checked",
              waited, replaced, head_writes, first_passes);
-    $display("header queue: %0d macro reads for %0d pointer moves and head slot headers", macro_reads, read_causes);
+    $display("header queue: %0d macro reads for %0d pointer moves and head slot headers, %0d reads with no cause",
+             macro_reads, read_causes, reads_uncaused);
     if (macro_reads > read_causes)
       fail($sformatf("%0d macro reads, more than the %0d pointer moves and head slot headers", macro_reads,
                      read_causes));
+    if (reads_uncaused != 0)
+      fail($sformatf("%0d macro reads with no pointer move or head slot header 1 to %0d cycles before, the first at cycle %0d",
+                     reads_uncaused, READ_DELAY_MAX, first_uncaused));
 `endif
     if (errors == 0) begin
       $display("BENCH PASS");
