@@ -98,6 +98,48 @@ run_list() {
   xargs -r -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$list.rest"
 }
 
+# Verilator runs of our own bench, one build for each variant and lane count. The kit's clock gate
+# model takes its inputs from specify blocks, which Verilator drops, so a functional model of the one
+# cell the RTL instantiates is written beside the builds.
+run_verilator() {
+  local variant=$1 lanes=$2 bench=$3 name=$4
+  shift 4
+  local folder=$out/$variant-lanes$lanes
+  timeout "$limit" "$folder/verilator/vduc_compare_tb" "$@" +period_ns="$period" > "$folder/$name.log" 2>&1
+  echo $? > "$folder/$name.rc"
+}
+
+verilator_list() {
+  local list=$1 variant lanes bench folder defines line
+  cat > "$out/sg13g2_slgcp_1.v" <<'EOF'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable_latch;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+  while read -r variant lanes bench; do
+    folder=$out/$variant-lanes$lanes
+    mkdir -p "$folder"
+    rm -rf "$folder/verilator"
+    defines=(-DFUNCTIONAL)
+    [ "$lanes" != 4 ] && defines+=(-DVDU_LANES="$lanes")
+    [ "$variant" != base ] && for define in $derivative_defines; do defines+=(-D"$define"); done
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "${defines[@]}" \
+        --top-module vduc_compare_tb --Mdir "$folder/verilator" -o vduc_compare_tb "$out/sg13g2_slgcp_1.v" \
+        $(grep -v "^$cells/" "$out/$variant/$bench.f") > "$folder/verilator_build.log" 2>&1; then
+      tail -20 "$folder/verilator_build.log"
+      echo "FAIL Verilator build of $variant at lanes $lanes, see $folder/verilator_build.log"
+      return 1
+    fi
+  done < <(awk '!seen[$1 " " $2 " " $3]++ { print $1, $2, $3 }' "$list")
+  while read -r line; do
+    run_verilator $line
+  done < "$list"
+}
+
 # A run passes on exit 0 with its bench's pass line last and no fail line.
 judge() {
   local list=$1 status=0 variant lanes bench name folder pass fail last code
@@ -166,14 +208,16 @@ compare)
 # FLAG ASSERTION ON A WRITES-FIRST COPY
 # The DR-21 run on a copy whose header queue lets writes go first must fail on the head flag
 # assertion, on our bench's scoreboard and in the beat comparison, and so must the whole
-# comparison with that copy as the derivative. Four more copies, port-equivalent mutants of the
+# comparison with that copy as the derivative. Five more copies, port-equivalent mutants of the
 # queue and of lanes 1 and 3, must fail our bench's queue and lane rules, and a header run that
-# starts after the release must fail the bench's placement check.
+# starts after the release must fail the bench's placement check. The macro read rules also run in
+# Verilator: the derivative's DR-21 counts must be the same in both simulators, and the copy that
+# reads the macro once after reset must fail in both.
 flag-fails)
   status=0
   # name of the copy, patch under tests/cases
   for copy in writes_first:hq_writes_first capture_always:hq_capture_always read_always:hq_read_always \
-      lane3_square_valid:lane3_square_valid_always lane1_line_valid:lane1_line_valid_always; do
+      read_after_reset:hq_read_after_reset lane3_square_valid:lane3_square_valid_always lane1_line_valid:lane1_line_valid_always; do
     folder=$out/${copy%%:*}
     rm -rf "$folder"
     mkdir -p "$folder/rtl"
@@ -199,10 +243,23 @@ flag-fails)
   echo "base 4 own head +test=head +seed=1" >> "$list"
   echo "capture_always 4 own head +test=head +seed=1" >> "$list"
   echo "read_always 4 own head +test=head +seed=1" >> "$list"
+  echo "derivative 4 own head +test=head +seed=1" >> "$list"
+  echo "read_after_reset 4 own dr21 +test=dr21 +seed=1" >> "$list"
+  echo "read_after_reset 4 own head +test=head +seed=1" >> "$list"
   echo "lane3_square_valid 4 own head +test=head +seed=1" >> "$list"
   echo "lane1_line_valid 4 own head +test=head +seed=1" >> "$list"
   run_list "$list"
-  grep '^base\|^derivative .* dr21 ' "$list" > "$list.good"
+  verilator_runs=$out/flag_runs_verilator.txt
+  cat > "$verilator_runs" <<EOF
+derivative 4 own dr21.verilator +test=dr21 +seed=1
+derivative 2 own dr21.verilator +test=dr21 +seed=1
+derivative 4 own head.verilator +test=head +seed=1
+read_after_reset 4 own dr21.verilator +test=dr21 +seed=1
+read_after_reset 4 own head.verilator +test=head +seed=1
+read_always 4 own head.verilator +test=head +seed=1
+EOF
+  verilator_list "$verilator_runs" || exit 1
+  grep -h '^base\|^derivative .* \(dr21\|head\)\(\.verilator\)\? ' "$list" "$verilator_runs" > "$list.good"
   judge "$list.good" || status=1
   dr21_lines
 
@@ -231,8 +288,43 @@ flag-fails)
     fi
   done
 
+  # macro reads of the derivative in both simulators
+  for run in "4 dr21" "2 dr21" "4 head"; do
+    read -r lanes name <<< "$run"
+    folder=$out/derivative-lanes$lanes
+    counts=$(grep -h "macro reads for" "$folder/$name.log" | sed 's/^header queue: //')
+    counts_verilator=$(grep -h "macro reads for" "$folder/$name.verilator.log" | sed 's/^header queue: //')
+    echo "lanes $lanes $name: simulator $counts; Verilator $counts_verilator"
+    if [ -z "$counts" ] || [ -z "$counts_verilator" ]; then
+      echo "FAIL no macro read count in the lanes $lanes $name logs"
+      status=1
+    fi
+    # the DR-21 run has no random timing, so its counts must match
+    if [ "$name" = dr21 ] && [ "$counts" != "$counts_verilator" ]; then
+      echo "FAIL the macro read counts of the lanes $lanes DR-21 run differ between the simulators"
+      status=1
+    fi
+  done
+
+  # run of the copy, the bench's message
+  for check in "read_after_reset dr21:macro reads, more than the" "read_after_reset dr21.verilator:macro reads, more than the" \
+      "read_after_reset dr21:macro reads with no pointer move" "read_after_reset dr21.verilator:macro reads with no pointer move" \
+      "read_after_reset head.verilator:macro reads with no pointer move" \
+      "read_always head.verilator:macro reads, more than the"; do
+    run=${check%%:*}
+    log=$out/${run% *}-lanes4/${run#* }.log
+    if [ "$(cat "${log%.log}.rc")" = 0 ] || ! grep -q "VDUC FAIL at .*${check#*:}" "$log"; then
+      echo "FAIL the macro read rules passed the ${run% *} copy on ${run#* } (no \"${check#*:}\")"
+      status=1
+    fi
+  done
+  for run in dr21 dr21.verilator head.verilator; do
+    grep -h 'macro reads for\|VDUC FAIL at' "$out/read_after_reset-lanes4/$run.log" | sed "s/^/read_after_reset, $run: /"
+  done
+
   # copy, the bench's message
   for mutant in "capture_always:head flag fell with no pointer move" "read_always:macro reads, more than the" \
+      "read_after_reset:macro reads with no pointer move" \
       "lane3_square_valid:lane 3: .* tracked bins" "lane1_line_valid:lane 1: .* FFT bins"; do
     name=${mutant%%:*}
     log=$out/$name-lanes4/head.log
@@ -254,6 +346,7 @@ flag-fails)
   fi
   if [ $status = 0 ]; then
     echo "the writes-first, queue and lane copies, the whole comparison on the writes-first copy and the late header run failed, as they must"
+    echo "the macro read counts match between the simulators, and the read rules failed the read copies in both"
   fi
   exit $status
   ;;
