@@ -341,10 +341,10 @@ survivor                                         what it changes                
 ``vdu_header_queue.sv:57``, ``capture_enable``   the capture register reloads in every cycle,    the head flag falls only at a pointer
 stuck at 1                                       from a DOUT that holds between reads; only      move or a header for the head slot
                                                  the flag sees it                                (``hq_capture_always``)
-``vdu_header_queue.sv:52``, the read request     the macro is read in every other cycle; the     macro reads at most pointer moves
-stuck at 1                                       reads return the head slot's latest data        plus headers at the head slot
+``vdu_header_queue.sv:52``, the read request     the macro is read in every other cycle; the     every macro read follows a pointer
+stuck at 1                                       reads return the head slot's latest data        move or head slot header of its own
                                                                                                  (``hq_read_always``: 3,969 reads
-                                                                                                 against 216)
+                                                                                                 for 217 causes)
 ``vdu_peak_tracker.sv:40``, lane 3               lane 3's tracker also loads in idle cycles;     each lane's tracker takes exactly 32
 ``square_valid`` stuck at 1                      the frame's bin 0 resets the peak, and only     bins a pass (``lane3_square_valid``)
                                                  lane 0's ``peak_valid`` is read
@@ -357,14 +357,94 @@ tracker's input valid high, and the lane 1 copy adds a parameter through the
 FFT. The sign-off's own figures keep the four survivors, since its mutant
 check sees only the ports.
 
-Open points of the derivative:
+Macro read rule
+---------------
 
-- Our bench's probe build runs in the simulator only. In Verilator its
-  read-count rule fails on the DR-21 run (10 reads for 9 causes), because
-  Verilator samples the inner signals one cycle apart. The port-only build
-  passes in both.
-- The read-count rule bounds the whole run, so it catches many extra reads
-  but not a single one.
+The read rule of our bench compares the header macro's reads with their
+causes, the pointer moves and the headers written to the slot under the
+pointer. Its probe build passed the DR-21 run in the simulator (10 reads for
+11 causes) and failed it in Verilator (10 reads for 9). We logged
+``macro_ren``, ``read_slot``, ``header_write``, ``header_slot``,
+``head_valid`` and the rule's cause flag at every edge of that run at four
+lanes in both simulators. From the edge that arms the bench (28) to the end
+the two logs are the same, apart from unknowns that Verilator reads as 0.
+Both have reads at edges 82, 99, 131, 163, 195, 490, 522, 554, 556 and 586.
+The RTL therefore reads the same in both, and the fault was in the rule:
+
+- At edge 553 the pointer moves to slot 7 in the cycle in which a header for
+  slot 7 arrives. The move's read is issued at once and the header waits a
+  cycle, so it needs a read of its own (edge 556), as *VDU specification*,
+  section Reads and writes, asks. The rule took the two as one cause. The
+  ten reads answer eight pointer moves and two head slot headers (edges 80
+  and 553).
+- The rule counted from time zero. In the simulator ``read_slot`` is unknown
+  until the reset, and the rule's ``!==`` took its change from the rule's
+  initial 0 to X (edge 1) and from X to 0 in the reset (edge 12) as two
+  moves. Verilator has no unknowns and counted neither. In the simulator
+  these two hid the lost cause.
+
+Neither is a race, and no read of the RTL lacks a cause. The rule now counts
+from the edge that arms the bench, counts a move and a head slot header in
+the same cycle as two causes, and requires every read to take a cause of its
+own one to three edges before it, the oldest first. Three edges is the
+longest case in the specification's table: a header write asserted in cycle
+W is seen by the bench at edge W+1 and, after a one-cycle wait, read in the
+macro at edge W+4. A read without a cause fails the run with its edge, so a
+single extra read is caught even in a run such as ``head``, where 217 causes
+give 210 reads and the count alone leaves room for seven.
+
+The copy ``tests/cases/hq_read_after_reset.patch`` resets ``read_owed`` to 1
+and so reads the macro once after reset and never again without cause. Its
+result beats equal the 150 MHz RTL's on the ``head`` run. ``make
+vduc-flag-fails`` runs it and the good RTL in both simulators, and requires
+the same DR-21 counts from both (1 min 25 s on three cores for the whole
+target). With the old rule the target fails on both DR-21 runs ("the macro
+read counts of the lanes 4 DR-21 run differ between the simulators") and on
+the copy. The read counts, as reads for causes:
+
+======================  ==============  ==============  ==============  ==============
+run                     simulator,      Verilator,      simulator,      Verilator,
+                        old rule        old rule        new rule        new rule
+======================  ==============  ==============  ==============  ==============
+DR-21, four lanes       10 for 11       10 for 9, fail  10 for 10       10 for 10
+DR-21, two lanes        9 for 11        9 for 9         9 for 9         9 for 9
+``head``, four lanes    210 for 216     210 for 214     210 for 217     210 for 217
+``head``, two lanes     210 for 216     210 for 214     210 for 217     210 for 217
+read after reset,       11 for 11       12 for 9, fail  11 for 10,      11 for 10,
+DR-21, four lanes                                       fail            fail
+======================  ==============  ==============  ==============  ==============
+
+The copy fails the DR-21 run in both simulators with the same lines::
+
+    VDUC FAIL at cycle 709: 11 macro reads, more than the 10 pointer moves and head slot headers
+    VDUC FAIL at cycle 709: 1 macro reads with no pointer move or head slot header 1 to 3 cycles before, the first at cycle 32
+
+The old rule passed this copy in the simulator. On the ``head`` run the copy
+fails only the second rule (211 reads for 217 causes), at cycle 7969 in the
+simulator and 7990 in Verilator.
+``hq_read_always`` gives 3,969 reads for 217 causes, 3,760 of them without
+a cause, in the simulator, and 3,980 and 3,771 in Verilator. The random runs
+pass in both with 686 to 725 reads for up to four more causes, and their
+counts differ between the simulators because the random numbers do.
+
+Open points of the derivative
+-----------------------------
+
+- The probe build runs in Verilator only in ``make vduc-flag-fails`` (DR-21
+  at four and two lanes, ``head`` at four). ``make vduc-compare`` runs the
+  simulator alone.
+- A read that falls within three edges of a cause already answered by an
+  earlier read is not caught, because the causes of a merged read stay in
+  reach.
+- The bench steps its shared cycle count in an always block at the clock
+  edge, and other blocks and the main process read it at the same edge.
+  Verilator runs the pointer probe of the ``head`` run before the step and
+  the simulator after it, so that run's reported distances from the pointer
+  move differ by one (-6 to 10 in Verilator, -7 to 9 in the simulator). The
+  slot waits read the count before the step in both simulators, so the
+  ``head`` run's fixed waits (1 and 33 cycles) are one edge short of what the
+  probe build waits, and the port-only build sends that run's headers one
+  cycle earlier. The read rule keeps a count of its own.
 - The random runs reach the write register's hazards rarely (11 to 22 waits
   and 25 or 26 headers at the head slot a run). The ``head`` and ``dr21``
   runs aim at them.

@@ -3,7 +3,8 @@
 # locked testbench and of our own bench, at four and two lanes. The DR-21 run on a copy whose
 # header queue lets writes go first must fail on the head flag assertion, and copies with a
 # port-equivalent fault in the header queue, in lane 3's peak tracker or in lane 1's FFT must
-# fail our bench's queue and lane rules.
+# fail our bench's queue and lane rules. The macro read rules run in Verilator too, where the DR-21
+# run must count the same reads and the copy that reads once after reset must fail as well.
 .PHONY: vduc-compare vduc-flag-fails vduc-compare-fails
 
 VDUC_VERIFY_DIR := build/vduc/verify
