@@ -207,12 +207,15 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
 
 # SIGN-OFF
-# The whole sign-off of each revision of each grade, one after the other, each followed by our
-# own checks and by its hand-off views with their checks: vdu-base, vdu-eco, then vdu175-base and
-# vdu175-eco. Every step runs, and the target fails if any of them failed. signoff-grade does
-# one grade (GRADE=150 or 175).
+# The whole sign-off of each revision of each grade and of the derivative, one after the other,
+# each followed by our own checks and by its hand-off views with their checks: vdu-base, vdu-eco,
+# vdu175-base, vdu175-eco, vduc-base and vduc-eco. Every step runs, and the target fails if any
+# of them failed. signoff-grade does one of them (GRADE=150, 175 or vduc).
+# Each step is a line of its own that leaves a mark on failure. make runs every line that calls
+# $(MAKE) even under -n, so a step in one shell with the sign-off would start it on a dry run.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
+SIGNOFF_FAILED := $(GRADE_DIR)/signoff.failed
 
 .PHONY: signoff-grade
 
@@ -220,21 +223,22 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-grade GRADE=150 || status=1; \
 	$(MAKE) signoff-grade GRADE=175 || status=1; \
+	$(MAKE) signoff-grade GRADE=vduc || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a grade above failed"; fi; exit $$status
 
 signoff-grade: gds eco-gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-slack check-clock check-clock-fails check-route scan-shift x-check \
-	  $(LAYOUT_DIR)/detail_route_shift.tsv || status=1; \
-	$(MAKE) -j 3 views VARIANT=base LAYOUT_THREADS=4 || status=1; \
-	$(MAKE) check-views check-views-fails check-views-timing-fails $(if $(filter 175,$(GRADE)),check-views-hidden-fails) \
-	  VARIANT=base || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) -j 3 views VARIANT=eco LAYOUT_THREADS=4 || status=1; \
-	$(MAKE) check-views VARIANT=eco || status=1; \
-	if [ $$status != 0 ]; then echo "make signoff: a step above failed"; fi; exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-slack check-clock check-clock-fails check-route scan-shift x-check x-check-fails \
+	  $(LAYOUT_DIR)/detail_route_shift.tsv || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 3 views VARIANT=base LAYOUT_THREADS=4 || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-views check-views-fails check-views-timing-fails \
+	  $(if $(filter 175 vduc,$(GRADE)),check-views-hidden-fails) VARIANT=base || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j 3 views VARIANT=eco LAYOUT_THREADS=4 || touch $(SIGNOFF_FAILED)
+	$(MAKE) check-views VARIANT=eco || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "make signoff: a step above failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 # The 150 MHz grade to GDS with its ECO and then its function checks, and beside it, on cores of
@@ -575,7 +579,12 @@ check-views-timing-fails: $(VIEWS)
 # and times the model against it there. It must fail on a slow model that asks 0.1 ns more setup of
 # det_valid (model against the flat views), and on slow parasitics that load det_valid with 0.03 pF
 # more (the flat figure below the internal path).
+# The derivative has no commit register, and its table holds det_valid's own path at both of its
+# endpoints, so there the same two copies must fail against the sign-off's figure directly.
 VIEWS_HIDDEN_DIR := $(GRADE_DIR)/views/$(VARIANT)-hidden
+VIEWS_DET_PATH_vduc := own
+VIEWS_DET_PATH := $(or $(VIEWS_DET_PATH_$(GRADE)),hidden)
+
 check-views-hidden-fails: $(VIEWS)
 	rm -rf $(VIEWS_HIDDEN_DIR)
 	for copy in model flat; do mkdir -p $(VIEWS_HIDDEN_DIR)/$$copy; \
@@ -588,15 +597,27 @@ check-views-hidden-fails: $(VIEWS)
 	    > $(VIEWS_HIDDEN_DIR)/$$copy/check.log 2>&1; then \
 	    echo "the views' timing check passed the $$copy copy with det_valid changed"; exit 1; fi; \
 	  grep "^FAIL" $(VIEWS_HIDDEN_DIR)/$$copy/check.log; done
+ifeq ($(VIEWS_DET_PATH),own)
+	@grep -q "^PASS flat slow: det input setup slack [0-9.-]* ns, sign-off " $(VIEWS_HIDDEN_DIR)/model/check.log
+	@grep -q "^FAIL model slow: det input setup slack [0-9.-]* ns, sign-off " $(VIEWS_HIDDEN_DIR)/model/check.log
+	@grep -q "^FAIL flat slow: det input setup slack .* sign-off " $(VIEWS_HIDDEN_DIR)/flat/check.log
+	@echo "the views' timing check failed on det_valid's own path in the sign-off's table, as it must"
+else
 	@grep -q "^PASS flat slow: det input setup slack .* where the sign-off's table holds only an internal path" \
 	  $(VIEWS_HIDDEN_DIR)/model/check.log
 	@grep -q "^FAIL model slow: det input setup slack .*, flat views .* where the sign-off's table hides the port path" \
 	  $(VIEWS_HIDDEN_DIR)/model/check.log
 	@grep -q "^FAIL flat slow: det input setup slack .* sign-off " $(VIEWS_HIDDEN_DIR)/flat/check.log
 	@echo "the views' timing check failed on det_valid's path hidden in the sign-off's table, as it must"
+endif
 
 # A copy without the LEF pin det_valid, without the fast model's arcs of res_valid, with a
-# port in the shift SDC renamed and with a spare flop renamed out of the spares must fail.
+# port in the shift SDC renamed and with a spare flop renamed out of the spares must fail. The
+# base's other spare flops stay tied: 96 on the grades, 77 on the derivative.
+VIEWS_TIED_SPARES_150 := 96
+VIEWS_TIED_SPARES_175 := 96
+VIEWS_TIED_SPARES_vduc := 77
+
 check-views-fails: $(VIEWS)
 	rm -rf $(VIEWS_BROKEN_DIR)
 	python3 scripts/check_views.py broken $(VIEWS_DIR) $(VIEWS_BROKEN_DIR)
@@ -612,6 +633,6 @@ check-views-fails: $(VIEWS)
 	  echo "the SDC check passed a shift SDC with an unknown port"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_BROKEN_DIR)/check_shift.log
 	@grep -q "^FAIL shift: vdu_shift.sdc reads without a message: .*det_first_x" $(VIEWS_BROKEN_DIR)/check_shift.log
-	@grep -q "^FAIL shift: unclocked register pins: 96 tied spare flop clocks, and fold0_flop0/CLK" \
+	@grep -q "^FAIL shift: unclocked register pins: $(VIEWS_TIED_SPARES_$(GRADE)) tied spare flop clocks, and fold0_flop0/CLK" \
 	  $(VIEWS_BROKEN_DIR)/check_shift.log
 	@echo "the views check failed on the missing pin and arc, the unknown port and the unclocked flop, as it must"
