@@ -274,3 +274,70 @@ VERSION's revision field (0x01 and 0x02, *VDU interface*). At the ports:
 An integrator who built the top on the base views swaps in the ECO's views
 without touching the floorplan, the grid or the port budgets, and runs the
 top's timing and LVS again.
+
+
+Compact derivative VDU-C
+========================
+
+The second SoC takes the compact derivative VDU-C in a slot of
+2513.28 × 1391.04 µm (die), long edges north and south. VDU-C has the ports,
+clocks, resets, port budgets, scan chains and register port of the 150 MHz grade,
+so the sections above apply to it unchanged unless this section says
+otherwise. Its pins keep the edges, order and groups of release 1.2 at the
+positions of section Pins of VDU-C, and the south edge stays clear. Both of
+its revisions share the outline, the pins and the supply straps.
+
+Macros
+------
+
+The block holds thirteen RM_IHPSG13_1P_256x32_c2_bm_bist, one more than the
+grades. Twelve are the channel store's, in the grades' field of two columns
+of three facing pairs, 100 µm in from the west core edge. The thirteenth
+holds the header queue. It is placed south of the east column and mirrored,
+so that its pins face the column across a channel of its own. All thirteen
+lie under the block's obstructions, and the SoC sees them only in the
+netlist, the SPEF and the timing models.
+
+Supply pins of VDU-C
+--------------------
+
+The supply pins are TopMetal1 straps as on the grades, 2.2 µm wide and
+75.6 µm apart, with the VSS straps centred at x = 23.68 µm + n × 75.6 µm and
+the VDD straps at 61.48 µm + n × 75.6 µm. In the first pass (vduc-route-1)
+there are 33 straps of each net. The VDD straps run from y = 11.12 µm to
+1379.92 µm and the VSS straps from 10.71 µm to 1380.33 µm.
+
+The SoC's TopMetal2 straps keep the pattern of section Power, the VDD straps
+centred 25 µm and the VSS straps 75 µm above the die's south edge and every
+100 µm from there. That gives 14 straps of each net over the block, and our
+drop analysis feeds the grid at their crossings with ours.
+
+Views of VDU-C
+--------------
+
+``make views GRADE=vduc`` builds the base revision's views into
+``build/vduc/views/base/``, and ``make views GRADE=vduc VARIANT=eco`` the ECO
+revision's into ``build/vduc/views/eco/``, from that revision's final layout
+by the scripts of section Hand-off views. The file names, corners and modes
+are the grades', and the cell is named ``vdu`` in every view.
+
+===================  =========================================================
+file                 contents in VDU-C
+===================  =========================================================
+``vdu.gds``          a copy of the revision's merged GDS, top cell ``vdu``
+``vdu.lef``          the derivative's outline, its 254 signal pins at the
+                     positions of section Pins of VDU-C, and its supply pins
+``vdu.v``            the flat netlist of the final layout with the 13 SRAMs,
+                     without fill cells
+``vdu_CORNER.lib``   a timing model of the functional mode at one corner,
+                     written from the 150 MHz grade's constraints
+``vdu_CORNER.spef``  the parasitics of every net at one corner
+``vdu_MODE.sdc``     the 150 MHz grade's functional and shift constraints,
+                     written on the derivative's netlist
+===================  =========================================================
+
+``make check-views GRADE=vduc`` reads them back and times them against the
+sign-off runs ``vduc-base`` and ``vduc-eco`` of the same layouts. On the first
+pass (vduc-route-1) both revisions' views pass it. The only unclocked
+register pins are the clocks of the tied spare flops, 78 in the base and 44
+in the ECO revision, which takes 34 of them.
