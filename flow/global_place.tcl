@@ -230,13 +230,18 @@ set sparse [odb::dbBlockage_create $block [um $mouth_x0] [um $field_lly] [um $mo
 $sparse setMaxDensity $mouth_density
 
 # INPUT REGISTERS
-# The input registers face the channels' west mouths.
+# The input registers face the channels' west mouths. In the derivative the narrow west strip
+# beside the field is theirs alone, so that no lane logic lands at the far west edge.
 set west_x1 [expr {$field_llx - $macro_halo}]
-make_region ingress EXCLUSIVE [lmap row $channels {list $core_llx [lindex $row 1] $west_x1 [lindex $row 3]}]
+if {$ingress_span eq "field"} {
+  make_region ingress EXCLUSIVE [list [list $core_llx $field_lly $west_x1 $field_ury]]
+} else {
+  make_region ingress EXCLUSIVE [lmap row $channels {list $core_llx [lindex $row 1] $west_x1 [lindex $row 3]}]
+}
 
 # HEADER QUEUE
-# The derivative's header queue stays in its macro's channel, fenced with the channels above,
-# and its strips are left open. Otherwise each half of the queue fills a strip north or south of the field, reaching east as
+# The derivative's header queue stays in its macro's channel, fenced with the channels above.
+# Otherwise each half of the queue fills a strip north or south of the field, reaching east as
 # far as its density needs, and the west strip beside the macros on its side.
 if {$header ne ""} {
   set queue_boxes {}
@@ -293,18 +298,32 @@ set reset_box [list [expr {$mid_x - $reset_width / 2}] [expr {$mid_y - $reset_he
   [expr {$mid_x + $reset_width / 2}] [expr {$mid_y + $reset_height / 2}]]
 make_region reset EXCLUSIVE [list $reset_box]
 
-# In the derivative the outer lanes also start from the open strips north and south of the
-# field, beside the header macro on its side.
-set outer_strips [dict create]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  dict set outer_strips $lane {}
-}
-if {$header ne ""} {
-  lassign [box_um [$header getBBox]] header_x0 header_y0 header_x1 header_y1
-  dict set outer_strips 0 [list [list $core_llx [expr {$field_ury + $macro_halo}] $mouth_x1 $core_ury]]
-  set south_strip [list $core_llx $core_lly $mouth_x1 [expr {[lindex $channels 0 1] - ($header_y1 - $header_y0) - $macro_halo}]]
-  dict set outer_strips [expr {$lane_count - 1}] [subtract_box $south_strip \
-    [list [expr {$header_x0 - $macro_halo}] [expr {$header_y0 - $macro_halo}] $mouth_x1 $core_ury]]
+# STRIPS OF THE DERIVATIVE
+# Without the queue's fences the strips north and south of the field are held sparse: at full
+# density the placer stretched lanes 0 and 3 along both long edges to the west edge. The strips'
+# ends beside the east column, next to the mouth, take some lane logic at a moderate density;
+# held as sparse as the rest, the lanes stood denser and lost timing.
+if {$header ne "" && $strip_density ne ""} {
+  lassign $strip_density far_density near_density
+  set east_y0 $field_ury
+  foreach macro [sram_instances] {
+    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+    if {$macro ne $header && abs($x1 - $field_urx) < 1.0} {
+      set east_y0 [expr {min($east_y0, $y0)}]
+    }
+  }
+  set near_x0 [lindex [box_um [$header getBBox]] 2]
+  set north_y0 [expr {$field_ury + $macro_halo}]
+  set south_y1 [expr {$field_lly - $macro_halo}]
+  foreach {x0 y0 x1 y1 density} [list \
+      $core_llx $north_y0 $near_x0 $core_ury $far_density \
+      $core_llx $core_lly $near_x0 $south_y1 $far_density \
+      $near_x0 $north_y0 $mouth_x1 $core_ury $near_density \
+      $near_x0 $core_lly $mouth_x1 $south_y1 $near_density \
+      $near_x0 $south_y1 $field_urx [expr {$east_y0 - $macro_halo}] $near_density] {
+    set sparse_strip [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+    $sparse_strip setMaxDensity $density
+  }
 }
 
 set band [expr {($core_ury - $core_lly) / $lane_count}]
@@ -318,7 +337,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     set boxes $cut
   }
-  seed_cells lane_$lane [concat $boxes [dict get $outer_strips $lane]]
+  seed_cells lane_$lane $boxes
 }
 seed_cells free [list [list $mouth_x1 $core_lly $core_urx $core_ury]]
 

@@ -94,14 +94,15 @@ for {set pair 0} {$pair < $field_pairs} {incr pair} {
 }
 
 # HEADER MACRO
-# The derivative's header macro stands south of the east column, mirrored so that its pins face
-# the back of the column's lowest macro across a channel of its own.
+# The derivative's header macro stands below one column, mirrored so that its pins face the back
+# of the column's lowest macro across a channel of its own.
 if {$header ne ""} {
   set header_y [expr {$first_mouth - $header_gap - $macro_height}]
+  set header_x [lindex $column_x $header_column]
   $header setOrient MX
-  $header setLocation [lindex $column_x end] [um $header_y]
+  $header setLocation $header_x [um $header_y]
   $header setPlacementStatus FIRM
-  puts [format "%-48s %s %9.3f %9.3f" [plain_name $header] MX [expr {double([lindex $column_x end]) / [um 1]}] $header_y]
+  puts [format "%-48s %s %9.3f %9.3f" [plain_name $header] MX [expr {double($header_x) / [um 1]}] $header_y]
   lappend macros $header
 }
 

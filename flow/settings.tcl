@@ -28,7 +28,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # MACRO FIELD
-set field_offset_x 100.0                 ;# from the west core edge
+set field_offset_x [dict get {vdu 100.0 vdu175 100.0 vduc 45.0} $flow_level]  ;# from the west core edge
 set field_columns 2
 set field_pairs 3
 set column_gap 30.0
@@ -36,7 +36,8 @@ set channel_height 70.0                  ;# rounded to whole rows
 set pair_gap 10.0
 set macro_halo 4.0
 set rail_macro_spacing 0.6               ;# Metal1 to a wide obstruction
-set header_channel_height 40.0           ;# the derivative's header macro, south of the east column
+set header_channel_height 40.0           ;# the derivative's header macro, below a column
+set header_column 0                      ;# below the west column, so the east column's foot stays open to lane 3
 
 # PINS
 set pin_hor_layer Metal3
@@ -83,7 +84,8 @@ set unit_pattern(reset) {u_main_reset}
 set queue_split {g_entry group_data g_group} ;# registers split by index between the two strips
 set label_fanout 12
 set label_rounds 60
-set mouth_width 160.0                    ;# east of the field, for the sequencer and read stream
+set mouth_width [dict get {vdu 160.0 vdu175 160.0 vduc 60.0} $flow_level]  ;# east of the field, for the sequencer and read stream
+set ingress_span [dict get {vdu channels vdu175 channels vduc field} $flow_level]  ;# the west strip's fence
 set mouth_density 50                     ;# percent
 set queue_density 0.45
 set lane_count 4
@@ -92,7 +94,8 @@ set port_box_size {300.0 60.0}
 set reset_box_size {40.0 40.0}
 
 # PLACEMENT
-set place_density 0.66
+set place_density [dict get {vdu 0.66 vdu175 0.66 vduc 0.70} $flow_level]
+set strip_density [dict get {vdu {} vdu175 {} vduc {10 40}} $flow_level]  ;# percent, the derivative's strips: far ends, beside the east column
 set register_group_gates {u_header_queue.g_entry*.u_gate.u_cell u_egress.g_entry*.u_gate.u_cell}
 set register_group_weight 10               ;# weight of a group's gated clock net; 30 and 100 clumped the queue strips
 set group_select_pattern {u_header_queue.g_group*.group_select*} ;# the 175 MHz grade's select copies
@@ -630,8 +633,9 @@ set spare_mix(mouth) {flop 3 mux2 2 a21o 2 nor2b 3 nor4 1 and4 1 nor2 1 and2 1 o
 set spare_mix(port) {flop 3 mux2 1 a21o 1 nor2b 1 and2 1 inv 1 delay 1}
 set spare_mix(fold) $spare_mix(grid)
 set spare_clusters {mouth 12 port 5 fold 4}  ;# dense zones, clusters in each
-set spare_grid_pitch [dict get {vdu 240.0 vdu175 240.0 vduc 260.0} $flow_level]  ;# um
+set spare_grid_pitch [dict get {vdu 240.0 vdu175 240.0 vduc 280.0} $flow_level]  ;# um
 set spare_strip_pitch 480.0              ;# um along the header queue strips
+set spare_grid_rule [dict get {vdu box vdu175 box vduc macros} $flow_level]  ;# what the grid skips in the field
 set spare_port_buffers 15                ;# strong buffers under the unread input pins
 set spare_cluster_rows 2
 set spare_search 120.0                   ;# um, farthest move of a cluster from its grid point

@@ -304,8 +304,11 @@ for {set index 0} {$index < $spare_port_buffers} {incr index} {
 
 # GRID
 # One cluster at each point of the grid over the standard-cell area, every other one along
-# the header queue strips, whose limit is routing, and none in the macro field with its
-# channels, the derivative's header channel included, or in the dense zones and the small fences.
+# the header queue strips, whose limit is routing, and none in the dense zones and the small
+# fences. The grades skip the whole macro field's box with its channels. The derivative skips
+# only points without a row (the macros, their halos and the gap between the columns), and adds
+# a line of points along the middle of each open strip north and south of the field, where its
+# outer lanes reach, since the grid's lines miss those strips.
 set grid 0
 set skipped 0
 set columns [expr {int(($core_urx - $core_llx) / $spare_grid_pitch)}]
@@ -313,24 +316,53 @@ set lines [expr {int(($core_ury - $core_lly) / $spare_grid_pitch)}]
 set margin_x [expr {($core_urx - $core_llx - ($columns - 1) * $spare_grid_pitch) / 2}]
 set margin_y [expr {($core_ury - $core_lly - ($lines - 1) * $spare_grid_pitch) / 2}]
 set strip_step [expr {int(round($spare_strip_pitch / $spare_grid_pitch))}]
+set points {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$core_llx + $margin_x + $column * $spare_grid_pitch}]
-    set y [expr {$core_lly + $margin_y + $line * $spare_grid_pitch}]
-    set group [fence_at $x $y]
-    set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
-    if {($x >= $field_llx - $macro_halo && $x < [lindex [mouth_box] 2] && $y >= $field_lly - $macro_halo && \
-        $y < $field_ury + $macro_halo) || $fence in {port fold ingress reset mouth header} || [string match channel_* $fence]} {
-      incr skipped
-      continue
-    }
-    if {[string match queue_* $fence] && $column % $strip_step} {
-      incr skipped
-      continue
-    }
-    place_cluster grid$grid $spare_mix(grid) $x $y
-    incr grid
+    lappend points [list $column [expr {$core_llx + $margin_x + $column * $spare_grid_pitch}] \
+      [expr {$core_lly + $margin_y + $line * $spare_grid_pitch}]]
   }
+}
+set row_boxes [lmap row [$block getRows] {box_um [$row getBBox]}]
+if {$spare_grid_rule eq "macros"} {
+  foreach {y0 y1} [list [expr {$field_ury + $macro_halo}] $core_ury $core_lly [expr {$field_lly - $macro_halo}]] {
+    if {$y1 - $y0 < 2 * $spare_cluster_rows * $row_height} {
+      continue
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$core_llx + $margin_x + $column * $spare_grid_pitch}]
+      if {$x < [lindex [mouth_box] 2]} {
+        lappend points [list $column $x [expr {($y0 + $y1) / 2}]]
+      }
+    }
+  }
+}
+foreach point $points {
+  lassign $point column x y
+  set group [fence_at $x $y]
+  set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
+  set in_field [expr {$x >= $field_llx - $macro_halo && $x < [lindex [mouth_box] 2] && \
+    $y >= $field_lly - $macro_halo && $y < $field_ury + $macro_halo}]
+  if {$spare_grid_rule eq "macros"} {
+    set in_field 1
+    foreach row $row_boxes {
+      lassign $row x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set in_field 0
+        break
+      }
+    }
+  }
+  if {$in_field || $fence in {port fold ingress reset mouth header} || [string match channel_* $fence]} {
+    incr skipped
+    continue
+  }
+  if {[string match queue_* $fence] && $column % $strip_step} {
+    incr skipped
+    continue
+  }
+  place_cluster grid$grid $spare_mix(grid) $x $y
+  incr grid
 }
 global_connect
 
