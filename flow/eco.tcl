@@ -238,10 +238,23 @@ proc new_flop {register gate place data reset neighbours} {
     attach $flop RESET_B $reset
   }
   set enable_nets [scan_enable_nets $gate $neighbours]
-  if {![has_room $enable_nets]} {
+  set fallback [expr {![has_room $enable_nets]}]
+  if {$fallback} {
     set enable_nets [all_scan_enable_nets]
   }
-  attach $flop $::scan_enable_pin [net_with_room $enable_nets $at]
+  set enable [net_with_room $enable_nets $at]
+  if {$fallback} {
+    set nearest 1e18
+    foreach iterm [$enable getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        set nearest [expr {min($nearest, [distance [list $x $y] $at])}]
+      }
+    }
+    puts [format "Scan enable from elsewhere: %s on %s, %.1f um from its nearest pin" [$flop getName] \
+      [$enable getName] [expr {$nearest / double([um 1])}]]
+  }
+  attach $flop $::scan_enable_pin $enable
   lappend ::new_flops $flop
   return [list $flop [output $flop Q [escaped $register]]]
 }
