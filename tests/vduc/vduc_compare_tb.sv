@@ -65,8 +65,13 @@ module vduc_compare_tb;
   int     lanes = 4;
   int     passes = 1;
   int     errors = 0;
-  longint cycle = 0;
+  longint cycle = 1;                   // the current or next rising edge
 
+  // CYCLE COUNT
+  // The count steps at the falling edge, half a cycle away from every reader, so that all blocks
+  // and the main process read the same number at a rising edge and in the skew after it.
+  always @(negedge clk)
+    cycle++;
 
   function automatic void fail(input string text);
     errors++;
@@ -125,7 +130,6 @@ module vduc_compare_tb;
   endfunction
 
   always @(posedge clk) begin : monitor
-    cycle++;
     if (armed && det_valid && det_ready === 1'b1)
       model_beat(det_first, det_data);
     if (armed && res_valid === 1'b1 && res_ready === 1'b1)
@@ -334,36 +338,33 @@ module vduc_compare_tb;
   logic       flag_seen = 1'b0;
   bit         cause_seen = 0;
   logic [7:0] pointer_seen = '0;
-  longint     rule_cycle = 0;
   longint     causes_open [$];
 
   // A move and a head slot header in the same cycle are two causes, because the move's read is
   // issued while the header waits. Nothing is counted before the bench is armed, because the
-  // pointer is unknown until the reset in a four-state simulator. The block keeps its own cycle
-  // count, because the other blocks at the edge may read the shared one before or after its step.
+  // pointer is unknown until the reset in a four-state simulator.
   always @(posedge clk) begin : queue_rules
     bit moved;
     bit head_header;
-    rule_cycle++;
     moved = armed && dut.read_slot !== pointer_seen;
     head_header = armed && dut.header_write === 1'b1 && dut.header_slot === dut.read_slot;
     if (armed && flag_seen === 1'b1 && dut.u_header_queue.head_valid !== 1'b1 && !cause_seen)
       fail("head flag fell with no pointer move and no header for the head slot");
 
     // each read takes the oldest cause still in reach
-    while (causes_open.size() != 0 && causes_open[0] < rule_cycle - READ_DELAY_MAX)
+    while (causes_open.size() != 0 && causes_open[0] < cycle - READ_DELAY_MAX)
       void'(causes_open.pop_front());
     if (armed && dut.u_header_queue.macro_ren === 1'b1) begin
       macro_reads++;
       if (causes_open.size() != 0)
         void'(causes_open.pop_front());
       else if (reads_uncaused++ == 0)
-        first_uncaused = rule_cycle;
+        first_uncaused = cycle;
     end
     if (moved)
-      causes_open.push_back(rule_cycle);
+      causes_open.push_back(cycle);
     if (head_header)
-      causes_open.push_back(rule_cycle);
+      causes_open.push_back(cycle);
 
     read_causes += int'(moved) + int'(head_header);
     flag_seen = dut.u_header_queue.head_valid;
@@ -620,8 +621,8 @@ module vduc_compare_tb;
   // RUN: HEAD SLOT WRITES
   // Headers written to the slot under the pointer: bursts into an empty queue, and a detection
   // whose header meets the release of the slot before it at offsets around slot cycle 11.
-  localparam int HEAD_WAIT_4 = 1;      // from the detection's last beat to its first pass
-  localparam int HEAD_WAIT_2 = 33;
+  localparam int HEAD_WAIT_4 = 2;      // from the detection's last beat to the end of slot cycle 0
+  localparam int HEAD_WAIT_2 = 34;
   longint distance_min = 0;
   longint distance_max = -1000;
 
