@@ -620,7 +620,9 @@ module vduc_compare_tb;
 
   // RUN: HEAD SLOT WRITES
   // Headers written to the slot under the pointer: bursts into an empty queue, and a detection
-  // whose header meets the release of the slot before it at offsets around slot cycle 11.
+  // whose header meets the release of the slot before it at offsets around slot cycle 11. The
+  // header beat goes in slot cycle 11 + offset of the last pass, so that at offset 0 the edge that
+  // takes it also moves the pointer.
   localparam int HEAD_WAIT_4 = 2;      // from the detection's last beat to the end of slot cycle 0
   localparam int HEAD_WAIT_2 = 34;
   longint distance_min = 0;
@@ -652,7 +654,7 @@ module vduc_compare_tb;
 `endif
         send_detection(random_header());
         wait_slot(slot, 0, passes - 1, lanes == 4 ? HEAD_WAIT_4 : HEAD_WAIT_2);
-        repeat (11 + offset) @(posedge clk);
+        repeat (10 + offset) @(posedge clk);
         send_beat(1'b1, random_header());
         header_cycle = cycle;
         if (headers == 2)
