@@ -48,6 +48,7 @@ file_lists() {
 
 # RUN LIST
 # One line a run: variant, lanes, bench, name, plusargs
+mkdir -p "$out"
 runs=$out/runs.txt
 : > "$runs"
 
