@@ -427,6 +427,61 @@ a cause, in the simulator, and 3,980 and 3,771 in Verilator. The random runs
 pass in both with 686 to 725 reads for up to four more causes, and their
 counts differ between the simulators because the random numbers do.
 
+Cycle count of our bench
+------------------------
+
+The monitor of our bench stepped the shared cycle count at the rising edge,
+and the other blocks and the main process read it at that same edge, in an
+order each simulator chose. The slot waits read it before the step in both
+simulators, and the pointer probe read it before the step in Verilator and
+after it in the simulator. The ``head`` run's waits from a detection's last
+beat therefore measured 1 and 33 edges where the probe build waits 2 and 34,
+and the check that holds the port-only build's fixed waits to the probe
+build's passed while the port-only build sent that run's headers one cycle
+earlier.
+
+The count now steps at the falling edge, half a cycle from every reader, so
+all blocks read the number of the current rising edge at that edge and in the
+skew after it. The read rule uses it in place of its own count. The fixed
+waits are now 2 and 34 edges. A wait of 1 left in the bench fails the probe
+build's ``head`` run 34 times ("slot 18 reached position 0 of pass 0 after 2
+cycles, the port-only build waits 1"), which the old count passed.
+
+The ``head`` run sends a header to meet the release of the slot before it at
+offsets around slot cycle 11, the cycle in which *VDU specification*, section
+Queue and slots, releases a slot in its last pass. The header beat now goes
+in slot cycle 11 + offset, so that at offset 0 the edge that takes it also
+moves the pointer, and the sweep runs from 8 cycles before the move to 8
+after. The probe build sent it in slot cycle 12 + offset. Its 51 sweep
+headers now go one edge earlier, at the port-only build's edges, which do not
+move (at four lanes in the simulator the first at edge 2776, was 2777, and
+the last at 7842, was 7843). The burst headers and the DR-21 run keep their
+edges.
+
+We bound a header logger beside the beat logger for one run of ``head`` and
+``dr21`` at four and two lanes, in both builds and both simulators (not
+kept). All 16 runs pass, and in each simulator the two builds take every
+header at the same edge and give the same beat log.
+
+=======================================  ========================  ========================
+``head`` run                             before                    after
+=======================================  ========================  ========================
+fixed waits, four and two lanes          1 and 33                  2 and 34
+sweep header, probe build                slot cycle 12 + offset    slot cycle 11 + offset
+sweep header, port-only build            slot cycle 11 + offset    slot cycle 11 + offset
+distance from the move, simulator        -7 to 9                   -8 to 8
+distance from the move, Verilator        -6 to 10                  -8 to 8
+macro reads for causes, good RTL         210 for 217               207 for 214
+``hq_read_after_reset``                  211 for 217               208 for 214
+``hq_read_always``, simulator            3,969 for 217             3,969 for 214
+=======================================  ========================  ========================
+
+The end-of-run lines, read at an edge by the main process, now give one
+cycle more (the read-after-reset copy fails DR-21 "at cycle 710", was 709).
+``make vduc-compare`` passes 34 of 34 beat logs and ``make vduc-flag-fails``
+passes, with the DR-21 counts unchanged (10 for 10 and 9 for 9) and the same
+in both simulators.
+
 Open points of the derivative
 -----------------------------
 
@@ -436,15 +491,9 @@ Open points of the derivative
 - A read that falls within three edges of a cause already answered by an
   earlier read is not caught, because the causes of a merged read stay in
   reach.
-- The bench steps its shared cycle count in an always block at the clock
-  edge, and other blocks and the main process read it at the same edge.
-  Verilator runs the pointer probe of the ``head`` run before the step and
-  the simulator after it, so that run's reported distances from the pointer
-  move differ by one (-6 to 10 in Verilator, -7 to 9 in the simulator). The
-  slot waits read the count before the step in both simulators, so the
-  ``head`` run's fixed waits (1 and 33 cycles) are one edge short of what the
-  probe build waits, and the port-only build sends that run's headers one
-  cycle earlier. The read rule keeps a count of its own.
+- The port-only build runs only in the sign-off, and no target compares its
+  header edges with the probe build's. The probe build's check of each fixed
+  wait stands in for that.
 - The random runs reach the write register's hazards rarely (11 to 22 waits
   and 25 or 26 headers at the head slot a run). The ``head`` and ``dr21``
   runs aim at them.
