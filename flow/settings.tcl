@@ -84,7 +84,7 @@ set unit_pattern(reset) {u_main_reset}
 set queue_split {g_entry group_data g_group} ;# registers split by index between the two strips
 set label_fanout 12
 set label_rounds 60
-set mouth_width [dict get {vdu 160.0 vdu175 160.0 vduc 60.0} $flow_level]  ;# east of the field, for the sequencer and read stream
+set mouth_width [dict get {vdu 160.0 vdu175 160.0 vduc 90.0} $flow_level]  ;# east of the field, for the sequencer and read stream
 set ingress_span [dict get {vdu channels vdu175 channels vduc field} $flow_level]  ;# the west strip's fence
 set mouth_density 50                     ;# percent
 set queue_density 0.45
