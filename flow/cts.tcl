@@ -283,6 +283,98 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# LATE GATES
+# In the derivative the builder gave the read stream's merge gate a leaf buffer of its own,
+# which only delayed the gate's registers, the tree's last, to 0.38 ns of skew at the slow
+# corner. While the skew is above the target, the clock gate above the last register moves
+# up the tree a stage, to the input net of the buffer that drives it.
+proc upstream_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[[$driver getMaster] getName] eq $::clock_gate_cell} {
+      return $driver
+    }
+    if {![is_clock_repeater $driver]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set input [expr {[[$driver getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      return NULL
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return NULL
+}
+
+if {$late_gate_skew ne ""} {
+  set port_net [[$block findBTerm clk] getNet]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]] && \
+        ![string match ${spare_prefix}* [$inst getName]] && [clock_root $inst] eq $port_net} {
+      lappend registers $inst
+    }
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set early 1e9
+    set late -1
+    set last NULL
+    foreach inst $registers {
+      set arrival [pin_arrival "[$inst getName]/CLK" slow max]
+      if {$arrival < 0} {
+        continue
+      }
+      set early [expr {min($early, $arrival)}]
+      if {$arrival > $late} {
+        set late $arrival
+        set last $inst
+      }
+    }
+    puts [format "Register clock skew at slow %.3f ns, last %s" [expr {$late - $early}] [$last getName]]
+    if {$late - $early <= $late_gate_skew} {
+      break
+    }
+    set gate [upstream_gate $last]
+    if {$gate eq "NULL"} {
+      break
+    }
+    set pin [$gate findITerm CLK]
+    set leaf [$pin getNet]
+    set buffer [net_driver $leaf]
+    if {$buffer eq "NULL" || ![is_clock_repeater $buffer]} {
+      break
+    }
+    set parent [[$buffer findITerm A] getNet]
+    if {[net_fanout $parent] >= $leaf_size} {
+      break
+    }
+    $pin disconnect
+    $pin connect $parent
+    puts "Clock gate [$gate getName] moved from [$buffer getName] to [$parent getName]"
+    if {[net_fanout $leaf] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # MACRO LEAD
 # The lead is the mean late arrival at the macros' registers less that at A_CLK, at the
 # slow corner. Buffers go into the trunk ahead of the field's middle until the lead is

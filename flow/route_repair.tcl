@@ -21,7 +21,7 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set room_before [get_property [eco_room_path] slack]
 puts $report [format "before setup %.3f hold %.3f eco_room %.3f" $setup_before $hold_before $room_before]
-if {$setup_before >= 0 && $hold_before >= 0 && $room_before >= $eco_room} {
+if {$setup_before >= $route_setup_target && $hold_before >= 0 && $room_before >= $eco_room} {
   puts $report "repair none"
   close $report
   puts "Routed layout meets setup, hold and the ECO's room; nothing repaired"
@@ -44,9 +44,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # REPAIR
-# Only the failing endpoints are worked on. Hold repair follows setup, at every corner.
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin $route_repair_margin
+# Only the failing endpoints are worked on, and in the derivative those below its setup
+# target too. Hold repair follows setup, at every corner.
+if {$setup_before < $route_setup_target} {
+  repair_timing -setup -setup_margin [expr {max($route_repair_margin, $route_setup_target)}]
 }
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $route_repair_margin

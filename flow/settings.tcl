@@ -565,6 +565,7 @@ set eco_leaf_slots {
 set leaf_diameter 100.0
 set clock_buffer_distance 1000.0          ;# fewer, stronger stages: least insertion delay in trials
 set clock_max_skew 0.2                   ;# the tree's own, with the builder's reserve for routing
+set late_gate_skew [dict get {vdu {} vdu175 {} vduc 0.22} $flow_level]  ;# ns, skew above which a late gate moves up a stage
 set channel_clock_buffer sg13g2_buf_8
 set macro_lead 0.8                       ;# ns at the slow corner, from the specification
 set macro_lead_tolerance 0.1
@@ -589,6 +590,7 @@ set speed_grade [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "v
 set port_buffer_cell [dict get {vdu {} vdu175 sg13g2_buf_8} $speed_grade]
 set repair_setup_margin 0.05             ;# ns, trial
 set route_repair_margin 0.02             ;# ns, on the extracted routes
+set route_setup_target [dict get {vdu 0.0 vdu175 0.0 vduc 0.15} $flow_level]  ;# ns, the derivative's lanes above its first pass
 # The blanking ECO's endpoints keep the setup slack that a trial metal-only ECO on each grade's
 # spare base took there at the slow corner: 1.75 ns at 150 MHz, where the new read-back path from
 # hold_addr binds, and 1.06 ns at 175 MHz.
