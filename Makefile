@@ -613,10 +613,10 @@ endif
 
 # A copy without the LEF pin det_valid, without the fast model's arcs of res_valid, with a
 # port in the shift SDC renamed and with a spare flop renamed out of the spares must fail. The
-# base's other spare flops stay tied: 96 on the grades, 77 on the derivative.
+# base's other spare flops stay tied: 96 on the grades, 80 on the derivative.
 VIEWS_TIED_SPARES_150 := 96
 VIEWS_TIED_SPARES_175 := 96
-VIEWS_TIED_SPARES_vduc := 77
+VIEWS_TIED_SPARES_vduc := 80
 
 check-views-fails: $(VIEWS)
 	rm -rf $(VIEWS_BROKEN_DIR)
