@@ -63,32 +63,32 @@ vdu175-eco,timed_endpoints,71606
 vdu175-eco,wire_length_um,7.40032e+06
 vduc-base,bench_cycles_per_detection,32
 vduc-base,bench_latency_cycles,73
-vduc-base,cell_area_um2,1.63363e+06
+vduc-base,cell_area_um2,1.6114e+06
 vduc-base,core_area_um2,3.41149e+06
 vduc-base,die_area_um2,3.49607e+06
 vduc-base,excepted_endpoints,2310
 vduc-base,exceptions,10
-vduc-base,hold_slack_ns,0.057355
+vduc-base,hold_slack_ns,0.065411
 vduc-base,max_delays_ns,26.666
 vduc-base,period_ns,6.666
-vduc-base,power_mw,153.882
-vduc-base,setup_slack_ns,0.091232
+vduc-base,power_mw,150.839
+vduc-base,setup_slack_ns,0.119378
 vduc-base,synth_cells,91501
 vduc-base,timed_endpoints,46826
-vduc-base,wire_length_um,6.45535e+06
+vduc-base,wire_length_um,5.82136e+06
 vduc-eco,bench_cycles_per_detection,32
 vduc-eco,bench_latency_cycles,73
-vduc-eco,cell_area_um2,1.63363e+06
+vduc-eco,cell_area_um2,1.6114e+06
 vduc-eco,core_area_um2,3.41149e+06
 vduc-eco,die_area_um2,3.49607e+06
 vduc-eco,eco_cells,0
 vduc-eco,excepted_endpoints,2382
 vduc-eco,exceptions,10
-vduc-eco,hold_slack_ns,0.057628
+vduc-eco,hold_slack_ns,0.064735
 vduc-eco,max_delays_ns,26.666
 vduc-eco,period_ns,6.666
-vduc-eco,power_mw,153.958
-vduc-eco,setup_slack_ns,0.091211
+vduc-eco,power_mw,150.898
+vduc-eco,setup_slack_ns,0.119377
 vduc-eco,synth_cells,92230
 vduc-eco,timed_endpoints,46986
-vduc-eco,wire_length_um,6.50053e+06
+vduc-eco,wire_length_um,5.87192e+06

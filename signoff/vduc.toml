@@ -81,3 +81,16 @@ files = ["tests/vduc/vduc_compare_tb.sv"]
 defines = ["VDUC_PORTS_ONLY"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=dr21 +seed=1",
             "+test=head +seed=1"]
+
+# GOALS OF THE DERIVATIVE
+# Power on the workload below the 150 MHz base's 151.58 mW of release 2.1, which the plan
+# expected with the queue's flops gone; the kept floorplan's base gives 150.84 mW (run
+# vduc-route-5). Cell area at most that run's 1,611,399 um2 rounded up, below the first
+# pass's 1,633,626 um2.
+[[goal]]
+figure = "power_mw"
+max = 151.58
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1612000
