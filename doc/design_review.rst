@@ -11,7 +11,8 @@ reviewed the same way before any RTL change; rows whose run of the grade is
 still to be made are marked open. The plan of the spare cells and the
 metal-only ECO (rows DR-15 to DR-19) was reviewed the same way before its
 flow stages were written, and so was the plan of the compact derivative
-VDU-C (rows DR-20 to DR-23) before its RTL. Every
+VDU-C (rows DR-20 to DR-23) before its RTL, and its first full pass was
+read as landed, with no flow run (rows C-1 to C-4). Every
 fault that was shown with a failing case is listed below with its fix and
 the test or run that covers it. Testbench runs are given by name, tests/fft is the FFT unit
 testbench, and runs/ holds the flow records.
@@ -458,4 +459,49 @@ testbench, and runs/ holds the flow records.
      - The estimates were restated to 92,000 to 93,000 cells, and the
        derivative's cell ceiling is twice 93,000.
      - the derivative's trial synthesis by unit beside the 150 MHz grade's
+       (``runs/derivative.rst``)
+   * - C-1
+     - In the first pass lane 0 covers the north strip and lane 3 the south
+       strip up to about 900 µm west of the mouth, while each lane's data
+       comes from the mouth and leaves to the fold selector at the east edge.
+       Logic and repeaters west of the mouth draw 10.86 mW against 0.97 mW,
+       and the lane datapath's worst paths (+0.091 ns) are in lanes 3 and 0.
+     - major
+     - The lanes share one block east of the mouth: the field 45 µm from
+       the west edge with the west strip the ingress's alone, the header
+       macro below the west column, the mouth 90 µm wide, the strips held
+       at 10% and, beside and below the east column, at 40%, and global
+       placement at 70%.
+     - attempts A to F at global route and the routed base vduc-route-3
+       with its sign-off (``runs/derivative.rst``, section Lane floorplan
+       for release 3.0)
+   * - C-2
+     - The spare grid skips every point inside the field's box, which spans
+       140 to 1253 µm of the core's height, so the strips where a fifth or
+       more of lanes 0 and 3 stands get no cluster, and lane 3's registers
+       stand up to 1,221 µm from one.
+     - minor
+     - The derivative's grid skips only points without a row and adds a line
+       of points along each strip, at 280 µm to stay within 1%.
+     - ``scripts/spare_reach.py`` on the first pass and the kept base, and
+       the spare and ECO stages' records (``runs/derivative.rst``)
+   * - C-3
+     - In Verilator the comparison bench's read-count rule counts 10 macro
+       reads for 9 causes on the DR-21 run, where the simulator passes.
+     - minor
+     - The rule merged a pointer move and a head-slot header in one cycle
+       into one cause and counted unknown pointers before reset, two errors
+       that cancelled in the simulator. It now counts from arming, takes the
+       two as two causes and gives every read a cause 1 to 3 cycles before
+       it. The bench's cycle count, which raced with its readers, steps at
+       the falling edge.
+     - ``make vduc-flag-fails`` in both simulators, with a copy that reads
+       once more failing the rule in both (``runs/verification.rst``)
+   * - C-4
+     - The ECO stage's fallback takes a scan-enable net with room anywhere,
+       and its longest new connection is not recorded.
+     - minor
+     - The stage logs each such connection with its length.
+     - the first pass's ECO rerun with the log: three connections, the
+       longest 14.6 µm; the kept base's ECO takes none
        (``runs/derivative.rst``)

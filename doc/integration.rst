@@ -292,8 +292,8 @@ Macros
 
 The block holds thirteen RM_IHPSG13_1P_256x32_c2_bm_bist, one more than the
 grades. Twelve are the channel store's, in the grades' field of two columns
-of three facing pairs, 100 µm in from the west core edge. The thirteenth
-holds the header queue. It is placed south of the east column and mirrored,
+of three facing pairs, 45 µm in from the west core edge. The thirteenth
+holds the header queue. It is placed below the west column and mirrored,
 so that its pins face the column across a channel of its own. All thirteen
 lie under the block's obstructions, and the SoC sees them only in the
 netlist, the SPEF and the timing models.
@@ -303,8 +303,9 @@ Supply pins of VDU-C
 
 The supply pins are TopMetal1 straps as on the grades, 2.2 µm wide and
 75.6 µm apart, with the VSS straps centred at x = 23.68 µm + n × 75.6 µm and
-the VDD straps at 61.48 µm + n × 75.6 µm. In the first pass (vduc-route-1)
-there are 33 straps of each net. The VDD straps run from y = 11.12 µm to
+the VDD straps at 61.48 µm + n × 75.6 µm. In the released layout
+(vduc-route-5) there are 33 straps of each net. The VDD straps run from
+y = 11.12 µm to
 1379.92 µm and the VSS straps from 10.71 µm to 1380.33 µm.
 
 The SoC's TopMetal2 straps keep the pattern of section Power, the VDD straps
@@ -337,7 +338,7 @@ file                 contents in VDU-C
 ===================  =========================================================
 
 ``make check-views GRADE=vduc`` reads them back and times them against the
-sign-off runs ``vduc-base`` and ``vduc-eco`` of the same layouts. On the first
-pass (vduc-route-1) both revisions' views pass it. The only unclocked
-register pins are the clocks of the tied spare flops, 78 in the base and 44
-in the ECO revision, which takes 34 of them.
+sign-off runs ``vduc-base`` and ``vduc-eco`` of the same layouts, and both
+revisions' views of the released layout (vduc-route-5 and vduc-eco-5) pass
+it. The only unclocked register pins are the clocks of the tied spare flops,
+81 in the base and 47 in the ECO revision, which takes the rest.

@@ -1100,27 +1100,39 @@ assertion on that header run.
 Floorplan of the derivative
 ---------------------------
 
-The twelve channel macros keep their field (two columns of three facing
-pairs, 863.28 × 942.68 µm, 100 µm in from the west core edge). The header
-macro stands south of the east column, mirrored (MX) so that its pins face
-up to the back of the column's lowest macro across a one-sided channel of
+The twelve channel macros keep their field of two columns of three facing
+pairs (863.28 × 942.68 µm), 45 µm in from the west core edge. The header
+macro stands below the west column, mirrored (MX) so that its pins face up
+to the back of the column's lowest macro across a one-sided channel of
 eleven rows (41.58 µm). The field with the header macro is centred north to
 south. Write data reaches the header channel at its west mouth, and the read
-data leaves at its east mouth beside the sequencer. The header queue's cells
+data leaves at its east mouth toward the sequencer. The header queue's cells
 are fenced in that channel, and its registers and clock gates hang on a clock
 branch of their own at the channel's east end, as a channel's do. The header
 macro's A_CLK takes its own buffer in the middle of its channel, fed from the
 field's centre buffer with the other twelve.
 
-The strips north, south and west of the field carry no queue fences. The
-outer lanes start from their bands and from the strip on their side (lane 0
-north, lane 3 south beside the header macro), and the placer spreads them and
-the mouth units into the strips. The mouth and ingress fences, the fold
+The lanes take one block from the mouth to the east edge, as they do between
+the header queue's fences in the grades. The mouth fence is 90 µm wide (the
+grades keep 160 µm for the queue's read side), and the west strip (41 µm)
+is the ingress fence alone. The strips north and south of the field carry
+no fence and are held sparse by partial blockages: 10% west of the header
+macro's east edge, and 40% beside the east column and below it, next to the
+mouth. Global placement aims at 70% there (the grades 66%). The fold
 selector and egress at the centre of the east edge and the register port
 front end at the centre of the north edge are as in the 150 MHz grade. Each
 region's fill at global placement is recorded beside the 150 MHz grade's,
-and a lane region above about 70%, or global-route overflow that the 150 MHz
-grade does not have, calls for a redrawn floorplan before any larger outline.
+and no lane band may pass about 70%. In the clock tree, the clock gate above
+the last register moves up a stage while the estimated skew is above
+0.22 ns, and the routed repair works on every endpoint below 0.15 ns of
+setup, so that the lanes keep more than the first pass's +0.091 ns.
+
+With the strips open, as in the first pass, the placer stretched lanes 0 and
+3 along both long edges to the west edge: their nets spanned 4.45 m at
+global route against 3.54 m in the 150 MHz grade, and the power on the
+workload was 2.3 mW above that grade's. The run record *Compact derivative
+VDU-C*, section Lane floorplan for release 3.0, gives the attempts and their
+figures.
 
 Outline of the derivative
 -------------------------
@@ -1162,6 +1174,10 @@ Spares of the derivative
 ------------------------
 
 The spares keep their kinds, mix, tie scheme and dense zones. The generic
-grid's pitch widens to 260 µm, so that all spares stay within 1% of the
-derivative's standard-cell area. The header channel, like the channels, takes
-no grid cluster.
+grid covers every row outside the fences: a point is skipped only where no
+row stands (the macros, their halos and the gap between the columns), and a
+line of points runs along the middle of each strip north and south of the
+field, which the grid's own lines miss. Its pitch widens to 280 µm, the
+closest at which all spares stay within 1% of the derivative's standard-cell
+area (at 260 and 270 µm they take 1.03% and 1.02% at the spare stage). The
+header channel, like the channels, takes no grid cluster.

@@ -1,5 +1,5 @@
 =================================================
-Compact derivative VDU-C, trial and first pass
+Compact derivative VDU-C
 =================================================
 
 The derivative keeps the header queue in a thirteenth macro
@@ -7,7 +7,9 @@ The derivative keeps the header queue in a thirteenth macro
 its first RTL (commit cc34b64) through trial synthesis, a designed floorplan
 at the trial outline, placement, the clock tree, routing and GDS, the
 metal-only ECO stage on its routed base with spares, and the sign-off of
-both revisions. The flow is that of commit 231a088, built with
+both revisions, and the last section takes it to release 3.0 with a new
+lane floorplan (flow of commit ee94bc4). The first pass's flow is that of
+commit 231a088, built with
 ``make ... GRADE=vduc`` in ``build/vduc``. Figures beside the 150 MHz grade
 are those of its release 2.1 base (spare-route-1), read from the same
 scripts.
@@ -260,3 +262,246 @@ ECO final DEF               cc4ecd83    b0fc70d6
 
 The blanking patch was regenerated for the RTL's new line numbers only, and
 the patched RTL differs from release 2.1's by the derivative's blocks alone.
+
+Lane floorplan for release 3.0
+==============================
+
+The first pass drew more power than the 150 MHz grade (153.88 against
+151.58 mW) and left the lane datapath at +0.091 ns. These runs find the
+cause, try floorplans against it at global placement and global route, and
+route the one kept. The RTL, outline and pins are unchanged, and so is every
+other build.
+
+Cause
+-----
+
+``scripts/lane_reach.py`` labels each cell of a DEF by its unit and lane
+stage (register names, then neighbours, as global placement does) and
+measures the lanes' nets (half perimeter). On the first pass's routed base
+against the 150 MHz grade's, with the line at the mouth's east edge of the
+first pass (x = 1133.3 um):
+
+================  ================  ================
+lane              150 MHz, west     VDU-C, west
+================  ================  ================
+lane 0            0 um2             67,808 um2 (19.5%)
+lane 1            201 um2           7,829 um2 (2.2%)
+lane 2            192 um2           1,090 um2 (0.3%)
+lane 3            0 um2             145,502 um2 (43.8%)
+================  ================  ================
+
+The rotators, which read the mouth's stream, stayed east of the line. What
+went west were the FFT stages: in lane 3, 45% of stage 1, 31% of stage 2,
+83% of stage 3, 95% of stages 4 and 5 and 43% of the peak tracker, and in
+lane 0 a fifth to over a third of each FFT stage. Each lane's data thus ran west
+along a strip and came back east to the fold selector. The lanes' nets
+spanned 4.45 m against 3.54 m in the 150 MHz grade (lanes 0 and 3 at 1.30
+and 1.27 m against about 0.9 m each), with 1,027 of their nets crossing the
+line, 691 of them longer than 400 um:
+
+==========================  =======  =======  =======  =======  =======  =======
+lane nets by span (um)      <50      50-100   100-200  200-400  400-800  >800
+==========================  =======  =======  =======  =======  =======  =======
+150 MHz, four lanes         72,521   8,876    3,268    2,423    1,471    20
+VDU-C first pass            73,328   9,292    3,493    2,607    2,483    199
+VDU-C, kept floorplan       70,547   8,232    3,640    2,754    1,766    75
+==========================  =======  =======  =======  =======  =======  =======
+
+Power by region (``scripts/power_where.py``) gave the same picture: logic
+and repeaters west of the line drew 10.86 mW against 0.97 mW. The worst
+paths of the lane datapath were in lanes 3 and 0, in the stages that stood
+in the strips (lane 3's FFT stage 3 at +0.091 ns).
+
+The cause is the floorplan, not the RTL. In the grades the queue's fences
+fill the strips, so the lanes share one block east of the mouth. In the
+derivative the strips were open, and at the placer's uniform target the
+outer lanes stretched along them.
+
+Attempts
+--------
+
+Each attempt is judged at global placement and global route against the
+first pass (vduc-place-1). ``scripts/region_fill.tcl`` gives each region's
+fill at global placement, and ``scripts/power_estimate.tcl`` estimates power
+at global route: the workload's activity of the first pass's sign-off by
+pin, wires estimated from placement, the typical corner. Cells that a layout
+added take their input's activity, so the estimate compares layouts of the
+same netlist; it read 124.40 mW for the 150 MHz grade and 127.89 mW for the
+first pass, whose sign-off figures differ by 2.30 mW. Attempts A to D ran
+from uncommitted variants of the flow that led to commit de28538.
+
+A. The field 45 um from the west edge (was 100), with the 41 um west strip
+   the ingress's fence alone; the mouth 60 um wide (was 160); the header
+   macro below the west column, which frees the foot of the east column
+   next to the mouth. The strips stayed open.
+B. A with the strips west of the header macro's east edge held at 20% by
+   partial blockages, and global placement at a target of 70% (was 66%).
+C. B with each lane held in an inclusive band region of equal area. With
+   the regions through the timing-driven pass, the placer gave the bands'
+   room to their members alone, and the repair buffers found no room
+   outside them (overflow stuck at 0.23, placed slack -50 ns). With the
+   bands for the first pass only and the timing-driven pass going on from it
+   without them, the lanes spread again.
+D. A with every strip at 10% and a target of 70%.
+E. D with the strips beside and below the east column at 40%, next to the
+   mouth (commit de28538).
+F. E with the mouth 90 um wide (commit 5dc4db6).
+
+=========  =======  ===========  ==========  ========  =========  =========  =============
+run        lanes    strips N/S   lane nets   estimate  placed     overflow   global route
+           at GP    at GP        at GR       at GR     slack      edges      clk / TNS
+=========  =======  ===========  ==========  ========  =========  =========  =============
+first      66.0%    39.5/48.2%   4.45 m      127.89    +0.307     162        -0.497/-67.2
+A          61.5%    44.2/58.8%   5.08 m      133.04    +0.315     336        -0.503/-100.9
+B          63.7%    33.0/35.1%   4.91 m      128.23    +0.239     1,413      -0.366/-69.2
+C          63.8%    28.2/33.7%   4.45 m      127.85    -0.170     359        -0.193/-16.9
+D          68.9%    5.5/6.6%     3.86 m      126.80    -0.452     50         -0.441/-56.0
+E          66.5%    12.2/12.1%   3.70 m      122.34    +0.454     18         -0.295/-14.9
+F          68.2%    16.2/17.7%   3.86 m      124.82    +0.315     61         -0.368/-19.6
+=========  =======  ===========  ==========  ========  =========  =========  =============
+
+The runs are vduc-place-2 to vduc-place-7 in ``runs/runs.csv``; the
+estimate is in mW, slack in ns. A alone made things worse. With the strips
+open the placer still stretched lanes 0 and 3 along both long edges to the
+west edge, and lanes 1 and 2 spread too (5.08 m). B kept the lanes east of
+the header macro, but lane 3 filled the foot of the east column and lanes 1
+and 2 wrapped round it. C showed that a band held for the first placement
+is lost in the timing-driven pass. D gave the lanes one block, each lane a
+compact quarter of it, but at 68.9% the lanes lost timing, and the placed
+check failed (-0.452 ns, allowed -0.333 ns). E let the foot of the east
+column take some lane logic at 40%: the bands came to 65.6 to 67.6%, the
+lanes' nets to 3.70 m, and the estimate fell 5.5 mW below the first pass
+and 2.1 mW below the 150 MHz grade's.
+
+E was routed as vduc-route-2 and signed off: SIGNOFF PASS, 147.09 mW,
+setup +0.303 ns. But its 60 um mouth held the read stream's merge at 59% of
+its free area against the fence's 50% cap, and the class ``others`` (the
+merge's select paths, ``tag_c_select`` to ``merged_data``, through seven
+repeaters down the thin mouth) fell from +0.869 to +0.382 ns. Hold at the
+slow corner was +0.008 ns, and our clock check failed on a mouth leaf of
+eight registers (six allowed) and a macro lead of 0.671 ns (0.69 ns
+needed). F widens the mouth to 90 um, where the merge fills 32%, for about
+1.7 points more fill in the lane bands.
+
+F was routed as vduc-route-3: SIGNOFF PASS, 150.91 mW, setup +0.241 ns,
+hold +0.061 ns, and every class within run noise of the first pass. Our
+clock check failed on the skew at the slow corner, 0.383 ns against the
+plan's 0.3 ns: the merge gate's registers were the tree's last, because the
+tree builder gave the gate a leaf buffer of its own, below five stages. The
+clock tree stage now moves the clock gate above the last register up a
+stage while the estimated skew is above 0.22 ns (two stages here, 0.509 to
+0.184 ns estimated). That run, vduc-route-4, passed the clock check (0.186
+ns), but its tree moved the lanes' worst path, lane 0's rotator multiplier,
+to +0.060 ns. The routed repair now also works on endpoints below 0.15 ns of
+setup in the derivative (one cell resized), which gave vduc-route-5, kept.
+
+Kept floorplan
+--------------
+
+vduc-route-5 (commit ee94bc4) is F's floorplan with the clock stage's late
+gate move and the routed repair's setup target. Our own checks pass on it:
+the floorplan check (lane bands 63.8 to 69.2% of their free rows, mouth
+38.2%), the clock check (skew 0.186 ns at the slow corner, 0.127 ns at the
+fast one, macro lead 0.750 to 0.834 ns), the router check with no marker,
+the routed slack by corner, scan shift through sixteen chains, the four-state
+check with thirteen memory probes, and the failing copies of the clock and
+four-state checks. ``signoff run signoff/vduc.toml --record`` gave SIGNOFF
+PASS (31 checks).
+
+===========================  ===============  ===============  ===============
+figure                       150 MHz          first pass       kept
+===========================  ===============  ===============  ===============
+power on the workload        151.58 mW        153.88 mW        150.84 mW
+registers                    80.31 mW         77.90 mW         78.72 mW
+logic and repeaters          41.91 mW         48.95 mW         44.69 mW
+clock tree                   28.24 mW         26.44 mW         27.07 mW
+cell area                    2,087,460 um2    1,633,626 um2    1,611,399 um2
+wire length                  7.52 m           6.46 m           5.82 m
+setup, slow corner           +0.451 ns        +0.091 ns        +0.119 ns
+hold, fast corner            +0.057 ns        +0.057 ns        +0.065 ns
+===========================  ===============  ===============  ===============
+
+The sign-off's groups are registers (sequential), logic and repeaters
+(combinational) and the clock tree. Split at the kept mouth's east edge
+(x = 1008.5 um), the logic and repeaters west of it draw 1.41 mW, against
+10.86 mW in the first pass. Power is 0.74 mW below the 150 MHz grade's,
+which the plan expected, and 3.04 mW below the first pass's. E's narrower
+mouth gave 147.09 mW, but at the cost above.
+
+Worst slack by class in the functional mode (``scripts/timing_classes.py``,
+the flow's routed timing equal to the sign-off's in every class):
+
+========================  ============  ============  ============  ============
+class                     setup first   setup kept    hold first    hold kept
+========================  ============  ============  ============  ============
+SRAM read                 +1.258        +1.268        +1.336        +1.356
+SRAM inputs               +4.014        +4.108        +0.075        +0.087
+lane datapath             +0.091        +0.119        +0.079        +0.065
+fold selector and egress  +0.946        +1.079        +0.099        +0.082
+header queue              +1.330        +1.368        +0.115        +0.132
+ports                     +0.722        +0.831        +0.057        +0.104
+clock-domain crossings    +1.603        +1.907        not timed     not timed
+reset recovery / removal  +2.954        +2.794        +0.261        +0.317
+others                    +0.869        +0.960        +0.087        +0.089
+========================  ============  ============  ============  ============
+
+The lane datapath gains 0.028 ns. Reset recovery loses 0.16 ns at 2.8 ns of
+slack, and three hold classes lose 14 to 17 ps. We read those as run noise:
+between the 150 MHz grade and the first pass, classes with more than 0.8 ns
+of setup slack moved by up to 0.34 ns (the crossings), and hold classes by up
+to 58 ps.
+
+Spares over every lane
+----------------------
+
+The derivative's spare grid now covers every row outside the fences (section
+Spares of the derivative in the specification), at 280 um: 756 spares in 21
+zone clusters, 26 grid clusters and 15 port buffers, 13,352 um2, 0.88% of
+the standard cells at the spare stage (the first pass: 708 spares, 23 grid
+clusters at 260 um, 0.83%). At 260 and 270 um the spares took 1.03% and
+1.02%, and the stage stops above 1%. ``scripts/spare_reach.py`` gives each
+lane register's distance to the nearest spare cluster, and each spare that
+the ECO wires to design cells, its distance to the centre of those cells'
+pins:
+
+==========================  =====================  =====================
+figure (um)                 first pass             kept
+==========================  =====================  =====================
+lane 0, median / 95% / max  145 / 424 / 558        164 / 282 / 375
+lane 1                      142 / 263 / 681        123 / 236 / 297
+lane 2                      148 / 246 / 739        129 / 250 / 348
+lane 3                      531 / 1,064 / 1,221    189 / 380 / 498
+ECO spares wired, count     75                     76
+ECO median / 95% / max      115 / 491 / 804        108 / 521 / 643
+==========================  =====================  =====================
+
+No lane register now stands farther than 498 um from a cluster. The ECO's
+spares serve the blanking change at the mouth and the register port, where
+the zone clusters stand, so their distances change little. The 150 MHz
+grade's spare stage gives the same DEF as release 2.1 (its floorplan to
+spare stages rebuilt and compared).
+
+Metal-only ECO on the kept base
+-------------------------------
+
+The ECO stage wired the blanking change onto 96 spares of vduc-route-5 with
+no cell added, moved, resized or removed, and rerouted 266 nets by its own
+count. The mask comparison finds only Via1 to Via4 and Metal2 to Metal5
+changed, and its copy with one cell moved fails on the front-end layers as it
+must. The ECO's clock check (skew 0.238 ns, the holding flops on free
+slots), router check, scan shift, four-state check and equivalence check of
+the routed netlist with the patched RTL (EQUIVALENT) pass.
+
+The stage now logs every scan-enable connection that it takes from
+elsewhere, because the neighbours' nets are full. On the kept base it takes
+none. Rerun with the log on the first pass's base, it took three, all at the
+register port: ``spare_port3_flop0`` on ``net16810`` 14.6 um from that net's
+nearest pin, ``spare_port0_flop1`` 12.8 um and ``spare_port0_flop2`` 6.7 um
+from ``net37659``, and gave the same DEF as the first pass's ECO. In both
+sign-off modes no path ends on SCE, since scan_en is held by case analysis.
+Under the flow's constraints, which leave scan_en free, the longest one's
+SCE has +1.648 ns of setup at the slow corner (``scripts/pin_slack.tcl`` on
+the first pass's ECO and the sign-off's extraction; the constraints give
+scan_en no hold check). In shift mode that flop's scan data path has +18.24
+ns of setup at the slow corner and +0.389 ns of hold at the fast one (the
+sign-off's tables of vduc-eco, first pass).

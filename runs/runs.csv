@@ -67,3 +67,14 @@ vduc-eco-1,231a088,GDS,+0.091,0.000,+0.058,0,0,1633626,"VDU-C metal-only ECO: 96
 verify-2.1,231a088,GDS (both grades),,,,,,,"clean clone with the derivative: 150 MHz and 175 MHz netlists, base and ECO DEFs equal release 2.1 byte for byte"
 vduc-ci-1,a0971da,placement (grade and derivative) and GDS (150 MHz),,,,,,,"make ci from a clean clone failed in the derivative's check-floorplan-fails: its pins are FIXED in the DEF and the failing copy only moved PLACED pins, so the check passed the copy; fixed in 59ea700"
 vduc-ci-2,59ea700,placement (grade and derivative) and GDS (150 MHz),,,,,,,"make ci from a clean clone: rc 0 in 23 min 45 s with nothing else running; the derivative's function checks, comparison, failing copies and flow through placement follow the 175 MHz grade"
+vduc-place-2,de28538 variant,global route,-0.503,-100.9,+0.100,336,,,"VDU-C attempt A: field 45 um from the west edge with the west strip the ingress's alone, mouth 60 um, header macro below the west column, strips open; lane nets 5.08 m (first pass 4.45), power estimate 133.0 mW (127.9); not kept"
+vduc-place-3,de28538 variant,global route,-0.366,-69.2,+0.100,1413,,,"VDU-C attempt B: A with the strips west of the header macro at 20% and density 0.70; lanes held east of 500 um but lanes 1 and 2 wrapped round lane 3; nets 4.91 m, estimate 128.2 mW, placed +0.239 ns; not kept"
+vduc-place-4,de28538 variant,global route,-0.193,-16.9,+0.101,359,,,"VDU-C attempt C: B with each lane in an inclusive band region; with the regions through the timing-driven pass the repair buffers found no room (overflow 0.23, placed -50 ns); with the bands for the first pass only, lanes spread again: nets 4.45 m, estimate 127.9 mW, placed -0.170 ns; not kept"
+vduc-place-5,de28538 variant,global route,-0.441,-56.0,+0.101,50,,,"VDU-C attempt D: A with every strip at 10% and density 0.70; lanes in four blocks, bands at 68-70%; nets 3.86 m, estimate 126.8 mW, placed -0.452 ns (allowed -0.333); not kept"
+vduc-place-6,de28538,global route,-0.295,-14.9,+0.100,18,,,"VDU-C attempt E: D with the strips beside and below the east column at 40%; lane region 66.5%, bands 65.6-67.6%; nets 3.70 m, estimate 122.3 mW, placed +0.454 ns; kept, routed as vduc-route-2"
+vduc-place-7,5dc4db6,global route,-0.368,-19.6,+0.100,61,,,"VDU-C attempt F: E with the mouth 90 um wide; lane region 68.2%, bands 67.8-68.7%, mouth 32.1%; nets 3.86 m, estimate 124.8 mW, placed +0.315 ns; kept, routed as vduc-route-3 to vduc-route-5"
+vduc-route-2,de28538,GDS,+0.303,0.000,+0.008,0,0,1590171,"VDU-C attempt E routed: signoff vduc-base --record SIGNOFF PASS, 147.09 mW; class others +0.382 ns (first pass +0.869) through the 60 um mouth at 59% fill; our clock check failed (a mouth leaf of 8, macro lead 0.671 ns); not kept"
+vduc-route-3,5dc4db6,GDS,+0.241,0.000,+0.061,0,0,1610960,"VDU-C attempt F routed: signoff vduc-base --record SIGNOFF PASS, 150.91 mW; every class within run noise of the first pass; our clock check failed on skew 0.383 ns at slow (plan 0.3), the merge gate's branch last"
+vduc-route-4,ee94bc4 variant,GDS,+0.060,0.000,+0.065,0,0,,"VDU-C F with the clock gate above the last register moved up two stages: clock check skew 0.186 ns, lane 0's rotator multiplier at +0.060 ns; not signed off"
+vduc-route-5,ee94bc4,GDS,+0.119,0.000,+0.065,0,0,1611399,"VDU-C kept: F with the late gate move and the routed repair's 0.15 ns setup target (1 cell resized); clock check skew 0.186 ns; signoff vduc-base --record SIGNOFF PASS, 31 checks; 150.84 mW; spares 756, 0.88%"
+vduc-eco-5,ee94bc4,GDS,+0.119,0.000,+0.065,0,0,1611399,"VDU-C metal-only ECO on vduc-route-5: 96 spares used, 0 cells added, moved, resized or removed; 266 nets rerouted by the stage, 273 by the sign-off; masks Via1-Via4 and Metal2-Metal5; signoff vduc-eco --record: SIGNOFF PASS, 31 checks; 150.90 mW; no scan-enable net taken from elsewhere"

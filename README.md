@@ -28,9 +28,9 @@ Its figures are in the section *Speed grade VDU-175* below; it is released
 as release 2.0.
 
 A compact derivative, VDU-C, keeps the header queue in a thirteenth SRAM for
-a smaller slot, with the define `VDU_HQ_MACRO` (`make ... GRADE=vduc`). It
-is work in progress: its RTL is frozen and its first full pass is recorded
-in the section *Compact derivative VDU-C* below.
+a slot 16.9% smaller, with the define `VDU_HQ_MACRO` (`make ... GRADE=vduc`),
+in both revisions, `vduc-base` and `vduc-eco`. Its figures are in the section
+*Compact derivative VDU-C* below; it is released as release 3.0.
 
 ![Routed base: SRAM field in facing pairs on the west side with the channels between them, header queue strips north and south of it, lane bands to the east; wires on Metal2 to Metal4 shown](doc/vdu_routed.png)
 
@@ -348,7 +348,7 @@ Deliverables of the grade come from `make views GRADE=175 VARIANT=base` and
 `VARIANT=eco`, in `build/vdu175/views/base/` and `build/vdu175/views/eco/`,
 with the same files as the 150 MHz grade's.
 
-## Compact derivative VDU-C (work in progress)
+## Compact derivative VDU-C
 
 A second SoC takes the unit at 150 MHz with the same function, ports and
 timing in a smaller slot. The derivative VDU-C keeps the header queue in a
@@ -357,39 +357,61 @@ define `VDU_HQ_MACRO` (`make ... GRADE=vduc`, results in `build/vduc/`,
 sign-off configuration `signoff/vduc.toml` with `vduc-base` and `vduc-eco`).
 Without the define every other build gives release 2.1's netlists and
 layouts byte for byte. The specification's section *Compact derivative
-VDU-C* describes it, and `runs/derivative.rst` records its runs.
+VDU-C* describes it, and `runs/derivative.rst` records its runs. It is
+released as release 3.0.
 
-Its RTL is frozen at commit cc34b64. The outline, fixed at that freeze from
-the synthesized netlist with scan flops by the specification's rule (62% of
-the core, 1.8:1), is a die of 2513.28 x 1391.04 um (3,496,073 um2, 1.807:1)
-with a core of 2493.12 x 1368.36 um, core margins of 10.08 um east and west
-and 11.34 um north and south, and 62.0% utilization at freeze. That is 16.9%
-smaller than the 150 MHz grade's die. The outline's goal is not yet in the
-locked limits.
+Its RTL is frozen at commit cc34b64. The outline, fixed at that freeze and a
+locked goal since, is a die of 2513.28 x 1391.04 um (3,496,073 um2, at most
+3,496,100, 1.807:1) with a core of 2493.12 x 1368.36 um, core margins of
+10.08 um east and west and 11.34 um north and south: 16.9% smaller than the
+150 MHz grade's die. The integration notes give its slot, pins, thirteen
+macros, supply pins and views.
 
-![Placed cells of the derivative's routed base coloured by unit, spare cells in red: the header macro below the east column with its channel, the strips north and south of the field taken by lanes 0 and 3](doc/vduc_units.png)
+![Placed cells of the derivative's routed base coloured by unit, spare cells in red: the field 45 um from the west edge with the header macro below its west column, the four lanes in one block east of the mouth, the strips north and south of the field held sparse](doc/vduc_units.png)
 
 ![Routed base of the derivative](doc/vduc_routed.png)
 
 ![Gcell usage of the derivative's own global route](doc/vduc_congestion.png)
 
-The pictures are the first full pass, run vduc-route-1 (flow of commit
-231a088), drawn by `make picture GRADE=vduc`. Its global route ends 162
-gcell edges over the adjusted capacity by 184 tracks, all with free tracks
-(the 150 MHz grade: 2,042 edges by 3,104 tracks), and the detailed route
-leaves no marker.
+The pictures are the released layout, run vduc-route-5 (commit ee94bc4),
+drawn by `make picture GRADE=vduc`. In the first pass the strips north and
+south of the field were open, and the placer stretched lanes 0 and 3 along
+them to the west edge; the lanes' nets spanned 4.45 m and the design drew
+2.3 mW more than the 150 MHz grade. The release's floorplan gives the lanes
+one block from the mouth to the east edge: the field 45 um from the west
+edge with the west strip the ingress's alone, the header macro below the
+west column, a 90 um mouth, the strips held at 10% and, beside the east
+column, at 40%. Six floorplans were judged at global route and two routed
+(`runs/derivative.rst`, section *Lane floorplan for release 3.0*). The
+global route of the release ends 61 gcell edges over the adjusted capacity
+by 63 tracks, all with free tracks, and the detailed route leaves no marker.
 
-| figure | 150 MHz base, release 2.1 | VDU-C base, vduc-route-1 | VDU-C ECO, vduc-eco-1 |
+| figure | 150 MHz base, release 2.1 | VDU-C first pass, vduc-route-1 | VDU-C base, release 3.0 | VDU-C ECO, release 3.0 |
+|---|---|---|---|---|
+| setup at the slow corner / hold at the fast corner | +0.451 / +0.057 ns | +0.091 / +0.057 ns | +0.119 / +0.065 ns | +0.119 / +0.065 ns |
+| lane datapath setup | +0.451 ns | +0.091 ns | +0.119 ns | |
+| power on the workload (goal at most 151.58 mW) | 151.58 mW | 153.88 mW | 150.84 mW | 150.90 mW |
+| cell area (goal at most 1,612,000 um2) | 2,087,460 um2 | 1,633,626 um2 | 1,611,399 um2 | 1,611,399 um2 |
+| lanes' nets (half perimeter) | 3.54 m | 4.45 m | 3.85 m | |
+| clock skew at the slow corner (clock check), plan 0.3 ns | 0.274 ns (1.2) | 0.211 ns | 0.186 ns | 0.238 ns |
+| spares | 1,012 (0.88% of cells) | 708 (0.83%), none in the strips | 756 (0.88%), every lane register within 498 um of a cluster | 96 used, 0 cells added or moved, 266 nets rerouted by the stage (273 by the sign-off) |
+| masks that the ECO changes | | | | Via1 to Via4, Metal2 to Metal5 |
+
+| deliverable | VDU-C base | VDU-C ECO | built by |
 |---|---|---|---|
-| standard cells synthesized (sign-off's count) | 102,061 | 91,501 | 92,230 |
-| setup at the slow corner / hold at the fast corner | +0.451 / +0.057 ns | +0.091 / +0.057 ns | +0.091 / +0.058 ns |
-| power on the workload | 151.58 mW | 153.88 mW | 153.96 mW |
-| leakage | 28.35 uW | 22.59 uW | |
-| cell area | 2,087,460 um2 | 1,633,626 um2 | 1,633,626 um2 |
-| clock skew at the slow corner (clock check), plan 0.3 ns | 0.274 ns (1.2) | 0.211 ns | 0.212 ns |
-| spares | 1,012 (0.88% of cells) | 708 (0.83%) | 96 used, 0 cells added or moved, 266 nets rerouted by the sign-off's count (254 by the stage's) |
-| masks that the ECO changes | Via1 to Via4, Metal2 to Metal5 | | Via1 to Via4, Metal2 to Metal5 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff run signoff/vduc.toml --record`, 31 checks) | SIGNOFF PASS (`signoff run signoff/vduc.toml -D variant=eco --record`, 31 checks) |
+| GDS | `build/vduc/views/base/vdu.gds` | `build/vduc/views/eco/vdu.gds` | `make views GRADE=vduc` (`VARIANT=eco`) |
+| LEF, netlist, timing models and parasitics (slow, typ, fast), constraints by mode | `vdu.lef`, `vdu.v`, `vdu_CORNER.lib`, `vdu_CORNER.spef`, `vdu_func.sdc`, `vdu_shift.sdc` in the same folder | same | `make views GRADE=vduc` |
+| sign-off results | `build/signoff/vduc-base/report.json` | `build/signoff/vduc-eco/report.json` | `make signoff-grade GRADE=vduc` |
+| bench throughput, latency (four lanes) | 32.0 cycles a detection, 73 to 85 cycles | same | `make signoff-grade GRADE=vduc` |
+| ECO cells | 756 spares | 96 spares used, 0 cells added or moved | `make eco GRADE=vduc` |
+| masks that the ECO changes | | Via1 to Via4, Metal2 to Metal5 | `make check-masks GRADE=vduc` |
+
+The figures are those of the development sign-off runs of the released
+layouts, vduc-route-5 and vduc-eco-5 (flow of commit ee94bc4, figures in
+`runs/signoff.csv`), whose verdict lines were:
+
+    SIGNOFF PASS vduc-base: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS vduc-eco: 31 passed; not applicable: levels, faults, record
 
 Closed for the derivative:
 
@@ -397,37 +419,30 @@ Closed for the derivative:
   its assertion; the locked testbench passes on it at four and two lanes, and
   every run of it, random back-pressure and the header run across a slot
   release give the 150 MHz RTL's result beats in the same cycles (`make
-  vduc-compare`); a writes-first copy fails the assertion (`make
+  vduc-compare`); a writes-first copy fails the assertion, and copies with an
+  extra macro read fail our bench's read rule in both simulators (`make
   vduc-flag-fails`).
-- Trial synthesis by unit, the outline by the rule, a designed floorplan whose
-  lane regions stay under 70% at global placement with less global-route
-  overflow than the 150 MHz grade, placed timing +0.307 ns, the floorplan
-  check and the early sign-off on the placed design.
-- First full pass: scan through sixteen chains, the clock tree with the lead
-  for all thirteen macros, detailed routing, GDS, the metal-only ECO on the
-  derivative's spares, our own clock, router, scan, four-state, equivalence
-  and mask checks on both revisions.
+- The outline as a locked goal, the floorplan whose lanes share one block
+  east of the mouth (power 0.74 mW below the 150 MHz grade's, the lanes'
+  worst setup +0.119 ns against the first pass's +0.091 ns), spares over
+  every lane, and the metal-only ECO on them.
+- Both revisions signed off with every own check, and the views of both with
+  their checks and failing copies.
 
 Open for the derivative:
 
-- Power is 2.3 mW above the 150 MHz grade's, where the plan expected a
-  little less: the registers and clock tree take 4.2 mW less and the logic and
-  repeaters 7.0 mW more. The lane logic that moved into the strips west of
-  the mouth draws 10.86 mW there against 0.97 mW of the queue in the 150 MHz
-  grade (`runs/derivative.rst`); the floorplan's answer is left for the
-  derivative's closure.
-- The lane datapath keeps +0.091 ns at the slow corner, against +0.451 ns in
-  the 150 MHz grade.
-- Both revisions pass the sign-off (SIGNOFF PASS, figures in
-  `runs/signoff.csv`) on the first full pass of commit 231a088, but the
-  derivative is not released: its outline is not yet a locked goal, its
-  views are not built, `make signoff` does not yet include it, and its
-  release bar (`--release`) has not been run.
+- The power goal holds by 0.74 mW only. A mouth of 60 um gave 147.09 mW but
+  cost the read stream's merge 0.49 ns of setup, so the release keeps 90 um.
+- Reset recovery lost 0.16 ns against the first pass at 2.8 ns of slack, and
+  three hold classes 14 to 17 ps; we read these as run noise.
 - The sign-off's mutant check keeps four survivors, which change nothing at
   the ports; our own bench fails each on a copy in the simulator
   (`runs/verification.rst`).
-- The outline's goal joins the locked limits at the next step, and the
-  derivative's views and release 3.0 follow.
+- The views' hidden-path branch cannot be exercised on the derivative: its
+  sign-off table holds det_valid's own path, so the failing copies there test
+  the plain comparison.
+- No make target compares the port-only build's header edges with the probe
+  build's; the probe build's check of each fixed wait covers that.
 
 ## Building and testing
 
@@ -448,15 +463,22 @@ the grade's flow through placement with the placed-slack and floorplan
 checks, its early sign-off, and the blanking runs on the grade, and then the
 derivative's: the sign-off's bench, coverage and mutants with its define,
 the model's self-test, the FFT unit test and the testbench at two lanes, the
-comparison with the 150 MHz RTL and its failing copies, and its flow through
-placement with the placed-slack and floorplan checks, the floorplan check's
-failing copy and the early sign-off. `make signoff` rebuilds both
-revisions of each grade to GDS, runs the whole sign-off on each and then our
-own clock, routing, scan and reset checks, and builds and checks the views of
-both revisions; its ECO checks include the mask comparison and its failing
-copy with one cell moved. `make signoff-grade GRADE=175` does the 175 MHz
-grade alone. `make signoff` does not yet include the derivative, whose
-sign-off runs are recorded in `runs/derivative.rst`.
+comparison with the 150 MHz RTL and its failing copies (in both simulators
+for the read rule), and its flow through placement with the placed-slack and
+floorplan checks, the floorplan check's failing copy and the early sign-off.
+
+`make signoff` rebuilds all six revisions from the RTL: for each of the 150
+MHz grade, the 175 MHz grade and the derivative (`make signoff-grade
+GRADE=150|175|vduc` does one), synthesis of both revisions, the base layout
+with spares to GDS and the metal-only ECO on it, then the whole sign-off of
+the base, our own placed-slack, clock (and its failing copy), router,
+routed-slack, scan shift, four-state and reset checks (and the reset check's
+failing copies), the base's views with their checks and failing copies
+(the hidden-path copies on the 175 MHz grade and the derivative), the whole
+sign-off of the ECO revision, the ECO's clock, router, scan, four-state and
+equivalence checks with the mask comparison and its failing copy, and the
+ECO revision's views with their check. Every step runs, and the target fails
+if any failed.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
