@@ -2,6 +2,102 @@
 Releases
 ========
 
+Release 3.0
+===========
+
+Release 3.0 is commit 49e827b. It adds the compact derivative VDU-C in both
+revisions, ``vduc-base`` and ``vduc-eco`` (record *Compact derivative
+VDU-C*): the header queue in a thirteenth SRAM behind the define
+``VDU_HQ_MACRO``, the outline fixed at the derivative's RTL freeze (a locked
+goal), release 1.2's pins moved to it by rule, the lane floorplan of run
+vduc-route-5, spares over every lane and the metal-only ECO on them. The
+derivative's RTL is frozen at commit cc34b64, and the blanking patch is
+release 2.1's at new line numbers. Every other build is release 2.1's.
+
+``signoff run signoff/vduc.toml --release`` and the same with ``-D
+variant=eco`` ran on the development build of this commit's layouts, one at
+a time, each with its own ``--out`` and seven jobs: ``vduc-base`` in 22
+minutes and ``vduc-eco`` in 24, each with status 0. The goal checks,
+the derivative's outline, power and cell area goals among them, and the
+record check passed in both.
+
+Release verdicts (every check's line in ``runs/signoff_release30.txt``)::
+
+    SIGNOFF PASS vduc-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vduc-eco: 32 passed; not applicable: levels, faults
+
+Figures of the release runs (``figures:`` lines, rounded)::
+
+    vduc-base  period 6.666 ns, setup +0.119 ns, hold +0.065 ns, 150.84 mW, 1.6114e+06 um2, die 3.4961e+06 um2
+    vduc-eco   period 6.666 ns, setup +0.119 ns, hold +0.065 ns, 150.90 mW, 1.6114e+06 um2, 0 ECO cells
+
+Then a fresh clone of the commit with an empty build folder ran the
+derivative's flows (``make gds eco-gds GRADE=vduc``), which rebuilt its
+synthesized netlist, base DEF and ECO DEF byte for byte as the development
+build (sha256 ca96cd0e..., 4960812b... and fab8e2ec...), and then ``make
+signoff-grade GRADE=vduc`` whole, which ended with status 0 in 47 minutes
+(fourteen sign-off jobs, the layout on eight cores). Its verdicts::
+
+    SIGNOFF PASS vduc-base: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS vduc-eco: 31 passed; not applicable: lock, levels, faults
+
+The lock check is not applicable in a clone outside the project's tree,
+where no locked copy is at hand; the release runs above compared the lock.
+Every own check of the target passed: placed slack, the clock check (skew
+0.186 ns at the slow corner on the base, 0.238 ns on the ECO revision) and
+its failing copy, router check, routed slack (+0.119 ns setup at slow,
++0.065 ns hold at fast), scan shift through sixteen chains, the four-state
+check and the reset check's failing copies, the views of both revisions with
+their check, the views' failing copies on the base, and the ECO's checks:
+equivalence of the routed netlist with the patched RTL (EQUIVALENT), the
+mask comparison (metal-only change) and its failing copy with one cell
+moved. Its ECO stage ran again in the clone and gave the same DEF.
+
+The first start of that target in the clone stopped in its sign-off when the
+machine's disk filled, taken by the development folders of the floorplan
+attempts. Those folders were removed, and the target was run again from its
+start; the layouts were already built and unchanged.
+
+In the same clone the 150 MHz and 175 MHz grades were rebuilt to GDS with
+their ECO revisions (``make gds eco-gds`` for each grade, the layout on eight
+cores; 4 and 4 minutes). Every netlist and DEF equals release 2.1's sha256
+values:
+
+==========================  ==========  ==========
+file (sha256)               150 MHz     175 MHz
+==========================  ==========  ==========
+synthesized netlist         4c87a4a2    58d26b59
+ECO synthesized netlist     df9cda78    343517f0
+base final DEF              f5386c26    5cb01ae3
+ECO final DEF               cc4ecd83    b0fc70d6
+==========================  ==========  ==========
+
+Each of the four GDS equals release 2.1's development build record by record
+(``scripts/compare_gds.py``, which leaves out only the date fields of the
+library and structure headers, 214 of them in each stream): 15,463,788
+records for the 150 MHz base, 15,478,995 for its ECO, 15,796,797 for the
+grade's base and 15,816,830 for its ECO. The script fails on a stream cut
+short and on the ECO's GDS against the base's, and passes a copy whose
+library date alone was changed. The whole ``make signoff`` of all six
+revisions was not run from the clean clone: at about 2 hours 24 minutes for
+the four 2.1 revisions (release 2.1) plus about an hour for the derivative,
+it did not fit in the session beside the release runs, and the four 2.1
+revisions' builds equal release 2.1's, which passed it.
+
+In the clean clone the derivative's CI targets (its function checks, the
+comparison with the 150 MHz RTL and the failing copies in both simulators,
+the placed-slack and floorplan checks with the floorplan check's failing
+copy and the early sign-off) passed too.
+
+The sign-off's notes in both release runs: metal density was not checked,
+the kit's extra DRC rules were not run (over 10,000 cells), the register
+check rests 1,539 of 34,831 compare points of the base (1,540 of 34,933 of
+the ECO) on 20,000 random cycles, and the mutant check keeps the four survivors that change nothing at
+the ports (record *Verification of the RTL*). Our own equivalence check proves the
+routed ECO netlist equal to the patched RTL in full.
+``signoff/pending`` is empty.
+
+
 Release 2.1
 ===========
 

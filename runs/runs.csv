@@ -78,3 +78,4 @@ vduc-route-3,5dc4db6,GDS,+0.241,0.000,+0.061,0,0,1610960,"VDU-C attempt F routed
 vduc-route-4,ee94bc4 variant,GDS,+0.060,0.000,+0.065,0,0,,"VDU-C F with the clock gate above the last register moved up two stages: clock check skew 0.186 ns, lane 0's rotator multiplier at +0.060 ns; not signed off"
 vduc-route-5,ee94bc4,GDS,+0.119,0.000,+0.065,0,0,1611399,"VDU-C kept: F with the late gate move and the routed repair's 0.15 ns setup target (1 cell resized); clock check skew 0.186 ns; signoff vduc-base --record SIGNOFF PASS, 31 checks; 150.84 mW; spares 756, 0.88%"
 vduc-eco-5,ee94bc4,GDS,+0.119,0.000,+0.065,0,0,1611399,"VDU-C metal-only ECO on vduc-route-5: 96 spares used, 0 cells added, moved, resized or removed; 266 nets rerouted by the stage, 273 by the sign-off; masks Via1-Via4 and Metal2-Metal5; signoff vduc-eco --record: SIGNOFF PASS, 31 checks; 150.90 mW; no scan-enable net taken from elsewhere"
+release-3.0,49e827b,GDS (VDU-C both revisions),+0.119,0.000,+0.065,0,0,1611399,"signoff --release: vduc-base SIGNOFF PASS 32 checks in 22 min, vduc-eco SIGNOFF PASS 32 in 24 min; clean clone: the derivative's netlist and DEFs equal the development build, make signoff-grade GRADE=vduc rc 0 in 47 min; 150 and 175 MHz netlists and DEFs equal release 2.1, GDS equal record by record"

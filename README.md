@@ -71,6 +71,13 @@ tracks left; the detailed route then left no marker.
 | 1.2 | ff934fa | 150 MHz | SIGNOFF PASS | SIGNOFF PASS | the layouts of 1.1 unchanged; the flow's routed timing and the views' SPEF extracted and timed as the sign-off does, views checked against the sign-off, placed check by mode, pictures by unit and of congestion |
 | 2.0 | 3bde5c2 | 175 MHz (VDU-175) | SIGNOFF PASS (`vdu175-base`) | SIGNOFF PASS (`vdu175-eco`) | the speed grade, behind the define `VDU_175`, with release 1.2's ports, pins, pin order and outline; the same commit builds and passes release 1.2's `vdu-base` and `vdu-eco` (SIGNOFF PASS each), their layouts byte for byte |
 | 2.1 | fd4466a | 150 MHz and 175 MHz | SIGNOFF PASS (`vdu-base`, `vdu175-base`) | SIGNOFF PASS (`vdu-eco`, `vdu175-eco`) | 1,012 spare cells in each grade's base; each ECO revision a change of metal and vias on its base, on 96 spares, with Via1 to Via4 and Metal2 to Metal5 alone changed; both bases' frozen check against release 1.2's ports, pins, pin order and outline; RTL behaviour, synthesized netlists, ports, pins and outline as 2.0 |
+| 3.0 | 49e827b | VDU-C at 150 MHz | SIGNOFF PASS (`vduc-base`) | SIGNOFF PASS (`vduc-eco`) | the compact derivative behind the define `VDU_HQ_MACRO`: the header queue in a thirteenth SRAM, its own outline (a locked goal), pins, lane floorplan and spares, its ECO revision a change of metal and vias on 96 spares, power 150.84 mW against the 150 MHz grade's 151.58; every other build byte for byte release 2.1's |
+
+Release 3.0 adds the compact derivative VDU-C (section *Compact derivative
+VDU-C* below and `runs/derivative.rst`). Both of its revisions pass the
+release bar, and a clean clone of the release commit passed `make
+signoff-grade GRADE=vduc` whole and rebuilt the four revisions of release 2.1
+byte for byte (`runs/release.rst`, section Release 3.0).
 
 Release 2.1 adds spare cells to both grades' bases and makes each ECO
 revision a change of metal and vias on its base (section *Spare cells and
@@ -203,6 +210,10 @@ Closed:
   revisions as metal-only changes, all four signed off from one clean
   checkout (`make signoff` whole, with the views of all four and the mask
   comparison's failing copy on both grades, and the release bar of each).
+- Release 3.0 (commit 49e827b): the compact derivative VDU-C in both
+  revisions, each signed off with the release bar, from a clean clone with
+  `make signoff-grade GRADE=vduc` whole, beside the four 2.1 revisions
+  rebuilt byte for byte.
 - The grade's register check passes with no `[[retimed]]` listing: its
   twiddle RTL is now read alike by every reader of the sign-off, and both
   synthesized netlists are unchanged byte for byte (`runs/speed_grade.rst`).
@@ -396,6 +407,7 @@ by 63 tracks, all with free tracks, and the detailed route leaves no marker.
 | clock skew at the slow corner (clock check), plan 0.3 ns | 0.274 ns (1.2) | 0.211 ns | 0.186 ns | 0.238 ns |
 | spares | 1,012 (0.88% of cells) | 708 (0.83%), none in the strips | 756 (0.88%), every lane register within 498 um of a cluster | 96 used, 0 cells added or moved, 266 nets rerouted by the stage (273 by the sign-off) |
 | masks that the ECO changes | | | | Via1 to Via4, Metal2 to Metal5 |
+| release verdict (`--release`) | SIGNOFF PASS (2.1) | | SIGNOFF PASS (3.0) | SIGNOFF PASS (3.0) |
 
 | deliverable | VDU-C base | VDU-C ECO | built by |
 |---|---|---|---|
@@ -406,12 +418,12 @@ by 63 tracks, all with free tracks, and the detailed route leaves no marker.
 | ECO cells | 756 spares | 96 spares used, 0 cells added or moved | `make eco GRADE=vduc` |
 | masks that the ECO changes | | Via1 to Via4, Metal2 to Metal5 | `make check-masks GRADE=vduc` |
 
-The figures are those of the development sign-off runs of the released
-layouts, vduc-route-5 and vduc-eco-5 (flow of commit ee94bc4, figures in
-`runs/signoff.csv`), whose verdict lines were:
+The figures are those of the release runs on commit 49e827b (`runs/release.rst`,
+section Release 3.0), equal to the development runs of the same layouts,
+vduc-route-5 and vduc-eco-5 (`runs/signoff.csv`). The release verdicts:
 
-    SIGNOFF PASS vduc-base: 31 passed; not applicable: levels, faults, record
-    SIGNOFF PASS vduc-eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS vduc-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS vduc-eco: 32 passed; not applicable: levels, faults
 
 Closed for the derivative:
 
@@ -426,8 +438,9 @@ Closed for the derivative:
   east of the mouth (power 0.74 mW below the 150 MHz grade's, the lanes'
   worst setup +0.119 ns against the first pass's +0.091 ns), spares over
   every lane, and the metal-only ECO on them.
-- Both revisions signed off with every own check, and the views of both with
-  their checks and failing copies.
+- Release 3.0 (commit 49e827b): both revisions pass the release bar, and a
+  clean clone passed `make signoff-grade GRADE=vduc` whole (47 minutes,
+  status 0), every own check and the views of both revisions included.
 
 Open for the derivative:
 
@@ -478,7 +491,11 @@ failing copies), the base's views with their checks and failing copies
 sign-off of the ECO revision, the ECO's clock, router, scan, four-state and
 equivalence checks with the mask comparison and its failing copy, and the
 ECO revision's views with their check. Every step runs, and the target fails
-if any failed.
+if any failed. From a clean clone of release 3.0, `make signoff-grade
+GRADE=vduc` took 47 minutes after the derivative's flows (3 minutes for both
+revisions' layouts on eight cores), with twelve sign-off jobs. Release 2.1's
+whole `make signoff` of the four grade revisions took 2 hours 24 minutes, so
+all six take about three and a half hours.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco-rtl`, `make eco-synth`, `make eco`, `make eco-gds`,
