@@ -3,10 +3,10 @@ VDU integration notes
 =======================
 
 The VDU is one hard block for the SoC top. It abuts the CFAR block on its west
-edge and sends results east to the tracker. The outline is fixed at RTL freeze
-from the synthesized netlist and is about 2.69 × 1.49 mm at the current
-estimate, long edges north and south. The hand-off views (GDS, LEF, Liberty,
-netlist, SPEF and SDC) are built by the Makefile, and the LEF gives the final
+edge and sends results east to the tracker. The outline was fixed at RTL
+freeze from the synthesized netlist: the die is 2755.20 × 1527.12 µm (1.804:1),
+long edges north and south. The hand-off views (GDS, LEF, Liberty, netlist,
+SPEF and SDC) are built by the Makefile, and the LEF gives the final
 outline and pin positions (section Hand-off views).
 
 
@@ -59,6 +59,8 @@ Clocks
 The two are asynchronous. The block crosses between them only through its own
 synchronizers, so the SoC must declare them as asynchronous clock groups and
 time no path between them. In shift mode both clocks run at 50 MHz.
+``cfg_clk`` may stop while no register access is in progress and
+``cfg_rst_n`` is high.
 
 
 Resets
@@ -68,10 +70,11 @@ Resets
 block synchronizes both assertion and release in its own domains. Each reset
 must be held low for at least four cycles of its own clock (26.7 ns for
 ``rst_n``, 80 ns for ``cfg_rst_n``), and its clock must run during the reset,
-since the synchronizers need the edges. The two resets may be applied in any
-order, together or one alone. A reset of one domain alone leaves the other
-working, with the outcomes given in *VDU specification*, section Resets, and
-*VDU interface*, section Register access across a reset.
+and ``clk`` must also run during ``cfg_rst_n``, since the synchronizers need
+the edges. The two resets may be applied in any order, together or one alone.
+A reset of one domain alone leaves the other working, with the outcomes given
+in *VDU specification*, section Resets, and *VDU interface*, section Register
+access across a reset.
 
 The CFAR block need not stop or realign after a main reset. The block drops
 channel beats until the next header. In shift mode ``test_mode`` bypasses the

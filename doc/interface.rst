@@ -220,8 +220,9 @@ Flow control
 
 The unit buffers up to 256 detections. The queue occupancy counts committed
 detections that have not yet been released, 0 to 256. A detection is released
-when its last pass has read its last channel. ``det_ready`` is 0 while the
-occupancy is 256 and while the main domain is in reset, and 1 otherwise. When
+when its last pass has read its last channel, at the twelfth ``clk`` edge
+after the edge that starts that pass. ``det_ready`` is 0 while the occupancy
+is 256 and while the main domain is in reset, and 1 otherwise. When
 ``res_ready`` stays low, the egress FIFO fills to four results, the unit stops
 starting slots, the queue fills, and ``det_ready`` falls. No beat and no result
 is lost to backpressure.
@@ -411,13 +412,16 @@ Backpressure with the queue full
 its slot when its header was accepted, so its channel beats are never refused
 for want of a slot. ``det_ready`` returns to 1 when a detection is released.
 STATUS shows the occupancy and the egress FIFO entries as the main domain sees
-them at the edge that serves the read.
+them at the edge that serves the read. A read served at a ``clk`` edge counts
+the detections whose sixth channel beat was accepted at least two edges earlier
+and that were not released at an earlier edge.
 
 Register access across a reset
 ------------------------------
 
 The outcome depends on which reset falls and on the phase of the handshake.
-In every case the requester sees at most one ``cfg_ack`` pulse per request.
+In every case the requester sees at most one ``cfg_ack`` pulse per request,
+and a request still high when ``cfg_rst_n`` is released is a new request.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +443,12 @@ In every case the requester sees at most one ``cfg_ack`` pulse per request.
        The access is never served twice.
    * - ``cfg_rst_n`` alone
      - any phase
-     - ``cfg_ack`` is held low and the access is abandoned. A write may or may
-       not have taken effect, and the requester repeats it after the reset.
-       The main domain completes its half of the handshake, and the first
-       access after the reset is served normally.
+     - ``cfg_ack`` is held low from the second ``cfg_clk`` edge after
+       ``cfg_rst_n`` falls. An acknowledge can still rise at the first edge.
+       The access is abandoned. A write may or may not have taken effect,
+       and the requester repeats it after the reset. The main domain
+       completes its half of the handshake, and the first access after the
+       reset is served normally.
    * - both
      - any phase
      - The access is abandoned and every register returns to its reset value.
@@ -450,10 +456,14 @@ In every case the requester sees at most one ``cfg_ack`` pulse per request.
 
 An access is abandoned only if the requester lowers ``cfg_req`` while
 ``cfg_rst_n`` is low. The port samples ``cfg_req`` as a level, so a request
-that is still high when ``cfg_rst_n`` is released is taken as a new access.
-It is served once, after both domains are out of reset, with the address and
-data on the port at that time, and it is acknowledged normally. A write held
-through both resets therefore takes effect after them.
+that is still high when ``cfg_rst_n`` is released is taken as a new access,
+even if it was acknowledged before the reset. A requester that wants one
+service lowers ``cfg_req`` before ``cfg_rst_n`` is released. A held request may
+change ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` only from the second
+``cfg_clk`` edge after ``cfg_rst_n`` falls. It is served once, after both
+domains are out of reset, with the address and data on the port at that time,
+and it is acknowledged normally. A write held through both resets therefore
+takes effect after them.
 
 An access started in the first ``cfg_clk`` cycle after either reset ends is
 served normally. The reset lengths are given in *VDU specification*, section

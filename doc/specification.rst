@@ -491,8 +491,10 @@ Minimum length
 --------------
 
 A reset must last at least four cycles of its own clock (26.7 ns for
-``rst_n``, 80 ns for ``cfg_rst_n``) with that clock running. Four cycles are
-enough for these reasons:
+``rst_n``, 80 ns for ``cfg_rst_n``) with that clock running. ``cfg_rst_n``
+must also last at least three cycles of a running ``clk``, because the main
+domain's handshake levels take it through a synchronizer on ``clk``. Four
+cycles are enough for these reasons:
 
 - The synchronizer samples the low level cleanly at least three times, so
   ``block_n`` and ``rst_n_out`` each stay low for at least three cycles.

@@ -500,3 +500,43 @@ Open points of the derivative
 - The locked testbench's ``+seed`` hardly changes its stimulus in the
   simulator; its workload runs with seeds 1 and 5 gave the same result words
   one cycle apart.
+
+Port outcomes around a port reset, release and STATUS
+------------------------------------------------------
+
+A top-level RTL simulation of the ECO revision at four and two lanes, run
+outside the project's testbench, found no wrong result, lost or doubled
+detection, hang or broken handshake at the rated clocks. It did show seven
+places where the documents left an outcome at the ports open or stated it
+wrongly. They were corrected in the documents alone. No RTL, constraint or
+layout changed, and no test was added for these cases.
+
+The one case with a wrong read needs ``clk`` stopped during ``cfg_rst_n``. A
+write of 0 to CONFIG was in flight, and ``clk`` stopped just after the first
+flop of ``u_req_sync`` had taken ``req_level``. ``cfg_rst_n`` was low for
+100 ns with ``cfg_clk`` running, the requester lowered ``cfg_req``, and
+``clk`` restarted 137 ns after the release. The main domain then served the
+abandoned write (ND_CODE became 0) and raised ``ack_level`` for one cycle,
+and that stale level acknowledged the next read of VERSION. With ``clk`` at
+7.2 ns it returned 0x0000_0000, and at 6.666 ns ``cfg_rdata`` was loaded
+3.1 ns after ``rdata_hold``, against about 43 ns in normal service. With
+``clk`` running through the same reset the write was abandoned and VERSION
+read correctly. The handshake flops of the main domain take ``cfg_rst_n``
+only through ``u_handshake_reset``, whose stages are plain flops on ``clk``.
+
+=============================  ===========================  ==================================
+outcome                        documents before             documents now
+=============================  ===========================  ==================================
+``cfg_rst_n`` and ``clk``      four ``cfg_clk`` cycles      also three cycles of a running
+                               with ``cfg_clk`` running     ``clk``
+``cfg_ack`` in a port reset    held low                     low from the second ``cfg_clk``
+                                                            edge, can rise at the first
+request acknowledged before    at most one pulse            served and acknowledged again
+a port reset, held high                                     as a new request
+release of a detection         after the last channel read  twelfth ``clk`` edge after the
+                                                            edge that starts the last pass
+STATUS occupancy               at the serving edge          commits from two edges earlier
+``cfg_clk`` between accesses   not stated                   may stop with ``cfg_rst_n`` high
+outline in the integration     about 2.69 × 1.49 mm         2755.20 × 1527.12 µm
+notes
+=============================  ===========================  ==================================
