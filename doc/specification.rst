@@ -521,10 +521,11 @@ keeps sending in mid-detection is picked up again at its next header. The
 register port is not reset, and a register access in progress ends as
 *VDU interface*, section Register access across a reset, lists.
 
-A reset of the port domain alone holds ``cfg_ack`` low and abandons an access
-in progress. The main domain finishes its half of the handshake, and detection
-processing is not disturbed. The next access after the reset is served
-normally.
+A reset of the port domain alone abandons an access in progress. When
+``cfg_ack`` is held low, and the one edge at which it can still rise, are
+given in *VDU interface*, section Register access across a reset. The main
+domain finishes its half of the handshake, and detection processing is not
+disturbed. The next access after the reset is served normally.
 
 
 Floorplan

@@ -540,3 +540,9 @@ STATUS occupancy               at the serving edge          commits from two edg
 outline in the integration     about 2.69 × 1.49 mm         2755.20 × 1527.12 µm
 notes
 =============================  ===========================  ==================================
+
+The correction of the second row first reached the interface alone. The
+specification's section Resets, subsection One domain alone, still said
+that a port reset alone holds ``cfg_ack`` low, with no first-edge exception.
+That sentence now says only that the access is abandoned and refers to the
+interface's row for when ``cfg_ack`` is held low, so the rule is stated once.
